@@ -273,8 +273,9 @@ Each lane's write pointer (lane to core) and read pointer (core to lane) cross
 as 4-bit Gray codes into synchronizers of three stages in ``core_clk`` and two
 in the lane clock. Gray registers change only by single steps. The elastic
 buffer's words are read only when the synchronized write pointer shows them
-written, and they have been stable for at least two lane cycles by then, so
-their bound is 600 ps, like the pointers'. Every crossing and asynchronous
+written. The pointer's synchronizer makes a word stable for at least three
+core cycles (2.03 ns) before it is read, so its bound is 600 ps, like the
+pointers'. The lane receiver's section derives it. Every crossing and asynchronous
 reset input is bounded by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``. No clock groups are used.
 

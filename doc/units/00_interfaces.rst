@@ -82,7 +82,7 @@ Deskew to capture (core clock)
    * - Signal
      - Width
      - Meaning
-   * - ``release``
+   * - ``release_q``
      - 1
      - ``release_pulse`` after its input register
    * - ``running``
