@@ -1,0 +1,574 @@
+Ports and registers
+===================
+
+``fecht_dpd`` is seen from outside through its pins and through 32-bit
+registers on an APB3 slave port. This page gives what you can observe at
+both, and what happens when two requests meet on one register or memory.
+The data formats and the link layer are given in the plan, and the cycle
+counts of each pass in the unit sections.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of the clock named in the table,
+and every output changes only after that edge. ``LANES`` is a parameter of
+the top with its default (6) set in the RTL. No port width depends on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1474.56 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``laneN_clk`` (N = 0 to 3)
+     - in
+     - 1
+     -
+     - word clock of lane N, 368.64 MHz
+   * - ``laneN_rst_n``
+     - in
+     - 1
+     - async
+     - reset of lane N, active low
+   * - ``laneN_data``
+     - in
+     - 64
+     - ``laneN_clk``
+     - 64b/66b payload, bit 63 first on the wire
+   * - ``laneN_header``
+     - in
+     - 2
+     - ``laneN_clk``
+     - sync header of the block
+   * - ``laneN_valid``
+     - in
+     - 1
+     - ``laneN_clk``
+     - a block is presented
+   * - ``ref_data``
+     - in
+     - 128
+     - ``core_clk``
+     - two actuator samples of each path, path 1 in bits 127 to 64
+   * - ``ref_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - ``ref_data`` holds samples
+   * - ``coef_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a coefficient is offered
+   * - ``coef_addr``
+     - out
+     - 5
+     - ``core_clk``
+     - path in bit 4, term in bits 3 to 0
+   * - ``coef_data``
+     - out
+     - 36
+     - ``core_clk``
+     - coefficient, I in bits 35 to 18, Q in bits 17 to 0
+   * - ``coef_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the actuator takes the offered coefficient
+   * - ``release_pulse``
+     - in
+     - 1
+     - ``core_clk``
+     - the chip's common release pulse, one cycle high
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid while ``pready`` is high in a read
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - ends the access phase
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - the access failed and changed nothing, valid while ``pready`` is high
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, a level, high while an enabled ``IRQ_STATUS`` bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in the ``func`` mode
+   * - ``scan_in``
+     - in
+     - 16
+     - each chain's clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - each chain's clock
+     - scan chain outputs, tied low in the RTL and driven once the chains
+       are stitched
+
+Reset
+~~~~~
+
+The five resets are independent. The plan gives what each clears and its
+minimum length (40 ns for ``core_rst_n`` and ``presetn``, 12 lane cycles for
+``laneN_rst_n``). While a domain is in reset its ports take no transfer:
+lane words are dropped, ``ref_valid`` and ``release_pulse`` are ignored,
+``coef_valid`` is low from the first ``core_clk`` edge of the reset on, and
+``irq`` is low. At power-up every reset must be asserted together, with all
+clocks running, for at least its minimum length.
+
+Coefficient port
+~~~~~~~~~~~~~~~~
+
+A coefficient is transferred at a ``core_clk`` edge where ``coef_valid`` and
+``coef_ready`` are both high. While ``coef_valid`` is high and
+``coef_ready`` is low, ``coef_valid``, ``coef_addr`` and ``coef_data`` hold.
+An iteration whose capture closed clean sends its path's 16 coefficients in
+term order (``coef_addr`` = 16 path + term, term 0 first), each exactly once.
+An iteration whose capture closed with a link error sends nothing.
+``coef_ready`` may be held low for any time, and the iteration then waits.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+Number the ``core_clk`` edges from the one at which ``release_pulse`` is
+sampled high (edge 0), and call the clock period that follows edge n cycle n.
+The capture takes the first release pulse that is sampled after the
+sequencer has armed it at the start of the capture pass. Release pulses
+before the arm are not taken, and if none follows, the iteration waits (the
+section *Iteration engine* gives the cycles from the start to the arm).
+
+With C = ``CAP_START`` and B = ``BULK_DELAY``:
+
+* The reference window holds the ``ref_data`` sampled at edges C + 1 to
+  C + 512 (1,024 samples a path). ``ref_valid`` must be high at each of them.
+* The observation window holds the 512 samples a path that the deskew
+  delivers in cycles C + B + 1 to C + B + 512. The section *Lane
+  receivers, elastic buffers and deskew* gives which lane word the deskew
+  delivers in each cycle after a release.
+
+Sample k of a path's reference window is stored in word k/4 of that path's
+reference store, the earliest of four in bits 127 to 96. Observation sample
+k is stored in word k/2 of the observation store, the earlier of two in bits
+63 to 32. The sequencer reads the two stores only after both windows are
+written, so a capture never meets an iteration read.
+
+A capture's link status closes clean at the first ``crc_done`` word of all
+lanes that follows the first start of a multiblock after the last
+observation sample, because only then has every lane checked the CRC of the
+multiblock holding that sample (up to about 190 core cycles after it). It
+closes at once with a link error if, between the release and that point, any
+of these occurs:
+
+* a window cycle finds ``ref_valid`` low, or the deskew delivers no sample
+  (it is not running, or a lane ran dry),
+* a lane reports a CRC error from the start of the observation window on,
+  even one for the multiblock before the window,
+* the deskew reports a lane fault (a lane was reset, lost alignment, or a
+  read found an overflow or underflow).
+
+A link error ends the iteration without sending coefficients and without
+changing the present set, and the ``LINK_ERROR`` bits are set.
+
+APB access
+----------
+
+The slave follows APB3. Addresses are byte addresses of 32-bit registers,
+and ``paddr[1:0]`` is ignored. An access ends in the access phase in which
+``pready`` is high. ``ID`` answers with no wait state. Every other register
+lives in ``core_clk``, and an access to it crosses into the core and back,
+which takes two or three ``pclk`` wait states at the stated clock
+frequencies. ``pslverr`` is high with ``pready`` when the access failed. A
+failed write changes nothing, and a failed read returns 0.
+
+An access fails in these cases:
+
+* the address is not in the map,
+* it is refused while busy (see the register map) and an iteration runs
+  (``STATUS.BUSY`` is high),
+* the core is in reset when the transfer starts (it ends at once with
+  ``pslverr``),
+* the core enters reset while the access is waiting for its answer. The
+  access then ends with ``pslverr`` as soon as the reset is seen in
+  ``pclk`` and is never executed later. If the core had already executed it
+  before the reset, the reset clears its effect, except that a microcode
+  word may have been written.
+
+After a core reset ends, the first access that starts more than four
+``pclk`` cycles after ``core_rst_n`` rises is served normally. One started
+sooner may still fail with ``pslverr``. After an APB reset, a transfer that
+starts in the first two ``pclk`` cycles after ``presetn`` rises is served
+with one more wait state.
+
+A read of a reserved bit returns 0, and a write to it is ignored. A write
+to a read-only register is ignored and ends without error.
+
+Register map
+------------
+
+"Refused" in the last column means that the access ends with ``pslverr``
+and changes nothing while ``STATUS.BUSY`` is high. Every register except ``ID``
+returns to its reset value on a core reset. An APB reset alone changes no
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - While busy
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4644_5044
+     - answered
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - refused
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - answered
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - answered
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - answered
+   * - 0x014
+     - ``LANE_ERR``
+     - W1C
+     - 0
+     - answered
+   * - 0x018
+     - ``ITER_CYCLES``
+     - RO
+     - 0
+     - answered
+   * - 0x01C
+     - ``PEAK``
+     - RO
+     - 0
+     - answered
+   * - 0x020
+     - ``CAP_START``
+     - RW
+     - 0
+     - refused
+   * - 0x024
+     - ``BULK_DELAY``
+     - RW
+     - 0
+     - refused
+   * - 0x028
+     - ``DAMPING``
+     - RW
+     - 0
+     - refused
+   * - 0x030, 0x034, 0x038, 0x03C
+     - ``FIR_H0`` to ``FIR_H3``
+     - RW
+     - 0
+     - refused
+   * - 0x100
+     - ``UC_ADDR``
+     - RW
+     - 0
+     - answered
+   * - 0x104
+     - ``UC_DATA_LO``
+     - RW
+     - 0
+     - refused, reads too
+   * - 0x108
+     - ``UC_DATA_HI``
+     - RW
+     - 0
+     - refused, reads too
+   * - 0x200 + 8k (k = 0 to 31)
+     - ``COEF_Q(k)``
+     - RW
+     - 0
+     - writes refused
+   * - 0x204 + 8k (k = 0 to 31)
+     - ``COEF_I(k)``
+     - RW
+     - 0
+     - writes refused
+
+Fields
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - ``ID``
+     - 31:0
+     -
+     - reads "FDPD" in ASCII, answered in ``pclk`` even during a core reset
+   * - ``CTRL``
+     - 0
+     - ``START``
+     - writing 1 starts an iteration of the path in ``PATH`` (the value
+       written in the same access), reads 0
+   * -
+     - 4
+     - ``PATH``
+     - path of the next iteration
+   * - ``STATUS``
+     - 0
+     - ``BUSY``
+     - an iteration runs, from the ``START`` write to its end
+   * -
+     - 1
+     - ``RUNNING``
+     - the deskew delivers samples (released and all lanes healthy)
+   * -
+     - 2
+     - ``LINK_ERROR``
+     - the last iteration ended with a link error, kept until the next one
+       ends
+   * -
+     - 7:4
+     - ``ALIGNED``
+     - bit 4 + N: lane N is locked and multiblock aligned
+   * - ``IRQ_STATUS``
+     - 0
+     - ``DONE``
+     - an iteration ended
+   * -
+     - 1
+     - ``LINK_ERROR``
+     - an iteration ended with a link error (set together with ``DONE``)
+   * -
+     - 2
+     - ``LANE_FAULT``
+     - the deskew reported a lane fault, or a ``LANE_ERR`` bit was set
+   * - ``IRQ_ENABLE``
+     - 2:0
+     -
+     - enables for the ``IRQ_STATUS`` bits of the same position
+   * - ``LANE_ERR``
+     - 4N
+     - ``LAP``
+     - lane N: a deskew read found an overflow or underflow (lap bit wrong or
+       no word)
+   * -
+     - 4N + 1
+     - ``CRC``
+     - lane N: a CRC-12 check failed
+   * -
+     - 4N + 2
+     - ``LOCK``
+     - lane N: header lock was lost
+   * -
+     - 4N + 3
+     - ``MISALIGN``
+     - lane N: the end-of-multiblock pattern was missing at block 31
+   * - ``ITER_CYCLES``
+     - 15:0
+     -
+     - core cycles of the last iteration, as *Iteration engine* defines them
+   * - ``PEAK``
+     - 7:0
+     - ``FRAC``
+     - fractional delay of the last peak fit, in 1/256
+   * -
+     - 12:8
+     - ``LAG``
+     - integer delay of the last peak fit
+   * - ``CAP_START``
+     - 15:0
+     -
+     - C, core cycles from the release to the reference window
+   * - ``BULK_DELAY``
+     - 15:0
+     -
+     - B, core cycles from the reference window start to the observation
+       window start
+   * - ``DAMPING``
+     - 15:0
+     -
+     - Gauss-Newton damping, in the format of *Iteration engine*
+   * - ``FIR_Hn``
+     - 15:0
+     -
+     - spectral FIR tap h\ :sub:`n` (and h\ :sub:`7-n`), Q1.15
+   * - ``UC_ADDR``
+     - 6:0
+     -
+     - microcode word address, wraps from 127 to 0
+   * - ``UC_DATA_LO``
+     - 31:0
+     -
+     - bits 31:0 of a microcode word
+   * - ``UC_DATA_HI``
+     - 31:0
+     -
+     - bits 63:32 of a microcode word
+   * - ``COEF_Q(k)``
+     - 17:0
+     -
+     - Q part of present coefficient k, read sign-extended to 32 bits
+   * - ``COEF_I(k)``
+     - 17:0
+     -
+     - I part of present coefficient k, read sign-extended to 32 bits
+
+The registers ``CAP_START``, ``BULK_DELAY``, ``DAMPING``, ``FIR_H0`` to
+``FIR_H3`` and ``CTRL.PATH`` are read by the datapath during an iteration,
+which is why they refuse writes while busy. You must program them, and the
+microcode, before the first start. Their reset value of 0 gives no useful
+iteration.
+
+Interrupts
+~~~~~~~~~~
+
+An ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it.
+If the event and the clearing write meet in one core cycle, the bit stays
+set. ``LANE_ERR`` works the same way. ``irq`` is high while
+``IRQ_STATUS & IRQ_ENABLE`` is not zero. It follows a change of either
+register within three ``pclk`` cycles, so it can still be high for up to
+three cycles after the write that clears the last enabled bit has ended.
+
+Microcode access
+~~~~~~~~~~~~~~~~
+
+A microcode word is 64 bits, accessed through two registers at the word
+that ``UC_ADDR`` names:
+
+* To write, write ``UC_DATA_LO`` (held in the register block), then
+  ``UC_DATA_HI``. The ``UC_DATA_HI`` write stores the whole word and
+  increments ``UC_ADDR``.
+* To read, read ``UC_DATA_LO``, which reads the word from the store and
+  keeps its upper half, then ``UC_DATA_HI``, which returns that half and
+  increments ``UC_ADDR``.
+
+So a program is loaded by writing ``UC_ADDR`` once and then pairs of
+``UC_DATA_LO`` and ``UC_DATA_HI``. Every access to ``UC_DATA_LO`` or
+``UC_DATA_HI`` while busy fails and changes neither the store nor
+``UC_ADDR``. The microcode store is not cleared by any reset.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+Coefficient k (k = 16 path + term) of the present set is reached through
+``COEF_Q(k)`` and ``COEF_I(k)``. A write to ``COEF_Q(k)`` is held in the
+register block, whatever k. A write to ``COEF_I(k)`` stores the written I
+part together with the Q part last written to any ``COEF_Q`` register as
+coefficient k of the present set. A read of either returns that part of the
+present coefficient at once. Reads are answered while an iteration runs and
+always return the present set, never the candidate that the iteration is
+computing. The present set changes in one core cycle when an iteration
+commits, so you should read a coefficient pair while ``BUSY`` is low to be
+sure that both halves belong to one set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - microcode store
+     - APB access and a running iteration
+     - the APB access fails with ``pslverr``
+   * - present coefficients
+     - APB write and a running iteration
+     - the write fails with ``pslverr``
+   * - present coefficients
+     - APB read and a running iteration
+     - the read returns the present set
+   * - configuration registers
+     - APB write and a running iteration
+     - the write fails with ``pslverr``
+   * - ``IRQ_STATUS``, ``LANE_ERR``
+     - clearing write and a new event in one core cycle
+     - the bit stays set
+   * - capture stores
+     - capture and the iteration's reads
+     - never together, because the sequencer reads only after the capture
+       pass
+   * - ``CTRL.START``
+     - a second start while busy
+     - fails with ``pslverr``, the running iteration goes on
+   * - release pulse
+     - a release while a lane is in reset or not aligned
+     - the deskew ignores it and keeps waiting for all lanes to align and a
+       new release. An armed capture still takes it, finds no samples in
+       its observation window and ends with a link error.
+   * - release pulse
+     - a release while the deskew runs
+     - the deskew ignores it. An armed capture takes it as its start.
+   * - APB access
+     - the access and a core reset
+     - during the reset it fails at once. A request pending when the reset
+       starts fails and is dropped. After the reset see "APB access".
+   * - APB access
+     - the access and an APB reset
+     - the APB master is reset too. An access that the core had already
+       taken is finished there and its answer is discarded. One that it had
+       not yet taken is dropped.
