@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+# Testbench vector generator
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import engine  # noqa: E402
+import lane_tx  # noqa: E402
+import link_rx  # noqa: E402
+import pa  # noqa: E402
+import ucode  # noqa: E402
+
+CASE_MAGIC = 0xFD9DCA5E
+STREAM = 2048
+MULTIBLOCK_CYCLES = 128
+STREAM_MULTIBLOCKS = STREAM // MULTIBLOCK_CYCLES
+
+# Release at core edge T0 + 28 T after the block-0 edge of a zero-offset lane,
+# the middle of the release window, so run sample n leaves the deskew in
+# cycle P + 2 + n, 30 core cycles after its word was on the pins
+RELEASE_PHASE = 28
+DELIVERY_LATENCY = RELEASE_PHASE + 2
+
+CAP_START = 16
+BULK_DELAY = 58
+DAMPING = 64
+FIR_TAPS = [328, -1311, 2621, 14746]
+
+# Loop delays in actuator samples, giving peaks near the middle and the ends
+# of the fitted lag range (1 to 30)
+STREAMS = {
+    0: {"seed": 11, "loop_delay": 41.3},
+    1: {"seed": 12, "loop_delay": 55.4},
+    2: {"seed": 13, "loop_delay": 25.6},
+}
+
+SHIFTS = 9
+PEAK_CACHE = {}
+
+HEADER = "// Made by model/gen_vectors.py from the reference model; do not edit\n"
+
+
+def windows(multiblock, latency=DELIVERY_LATENCY, cap_start=CAP_START, bulk_delay=BULK_DELAY):
+    """First actuator sample and first observation sample of a capture.
+
+    Edge 0 samples the release in grid cycle 128 j + 28, and the reference
+    window is the ref_data of edges C + 1 to C + 512, two actuator samples
+    each. The observation window is what the deskew delivers in cycles
+    C + B + 1 to C + B + 512.
+    """
+    release = MULTIBLOCK_CYCLES * multiblock + RELEASE_PHASE
+    ref_first = 2 * (release + cap_start + 1)
+    obs_first = release + cap_start + bulk_delay + 1 - latency
+    return ref_first, obs_first
+
+
+def take(samples, first, count):
+    return [samples[(first + index) % len(samples)] for index in range(count)]
+
+
+def peak_word(result):
+    return (result["delay_int"] << 8) | result["delay_frac"]
+
+
+class Stream:
+    def __init__(self, number, seed, loop_delay):
+        self.number = number
+        self.loop_delay = loop_delay
+        self.reference = [pa.reference_signal(2 * STREAM, seed + path) for path in range(2)]
+        self.observation = [pa.observe(self.reference[path], loop_delay) for path in range(2)]
+
+    def window(self, path, multiblock, cap_start, latency=DELIVERY_LATENCY):
+        ref_first, obs_first = windows(multiblock, latency, cap_start)
+        ref = take(self.reference[path], ref_first, 2 * engine.SAMPLES)
+        obs = take(self.observation[path], obs_first, engine.SAMPLES)
+        return ref, obs
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "obs.hex"), "w") as out:
+            out.write(HEADER)
+            for cycle in range(STREAM):
+                path0 = lane_tx.pack_sample(*self.observation[0][cycle])
+                path1 = lane_tx.pack_sample(*self.observation[1][cycle])
+                out.write(f"{(path1 << 32) | path0:016x}\n")
+        with open(os.path.join(folder, "ref.hex"), "w") as out:
+            out.write(HEADER)
+            for cycle in range(STREAM):
+                word = 0
+                for path in (1, 0):
+                    for sample in (2 * cycle, 2 * cycle + 1):
+                        word = (word << 32) | lane_tx.pack_sample(*self.reference[path][sample])
+                out.write(f"{word:032x}\n")
+
+
+class Case:
+    def __init__(self, name, stream, program, present=None, cap_start=CAP_START):
+        self.name = name
+        self.cap_start = cap_start
+        self.stream = stream
+        self.program = program
+        self.present = present or [[(0, 0)] * engine.TERMS for _ in range(2)]
+        self.iterations = []
+        self.extra = {}
+        self.peaks = [0] * (STREAM_MULTIBLOCKS * SHIFTS)
+
+    def iterate(self, path, multiblock, sends=True):
+        """Add an iteration; a clean one commits its candidate as the new present set.
+
+        With multiblock None the release may come in any multiblock of the
+        stream, so every one is modelled, and the path's present set is then
+        unknown to later iterations.
+        """
+        choices = range(STREAM_MULTIBLOCKS) if multiblock is None else [multiblock]
+        peaks = [0] * STREAM_MULTIBLOCKS
+        words = [[0] * engine.TERMS for _ in range(STREAM_MULTIBLOCKS)]
+        for choice in choices:
+            ref, obs = self.stream.window(path, choice, self.cap_start)
+            result = engine.iterate(obs, ref, self.present[path], DAMPING, FIR_TAPS)
+            peaks[choice] = peak_word(result)
+            words[choice] = [engine.coefficient_word(w) for w in result["w_candidate"]]
+            print(f"{self.name}: iteration {len(self.iterations)} path {path} multiblock {choice} "
+                  f"peak {result['delay_int']}+{result['delay_frac']}/256 sends {int(sends)}")
+        if sends:
+            self.present[path] = result["w_candidate"] if multiblock is not None else None
+        self.iterations.append((path, -1 if multiblock is None else multiblock, sends, peaks, words))
+
+    def peak_only(self, path, multiblock, latency=DELIVERY_LATENCY):
+        """PEAK of a capture and correlation alone, as the short program leaves it."""
+        key = (self.stream.number, path, multiblock, self.cap_start, latency)
+        if key not in PEAK_CACHE:
+            ref, obs = self.stream.window(path, multiblock, self.cap_start, latency)
+            stored = [engine.store(v) for v in engine.correlate(obs, ref)]
+            _, _, delay_int, delay_frac = engine.peak_fit(stored)
+            PEAK_CACHE[key] = (delay_int << 8) | delay_frac
+        return PEAK_CACHE[key]
+
+    def peak_table(self):
+        """PEAK of path 0 for a release in each multiblock, with the deskew 4 cycles early to 4 late."""
+        self.peaks = [self.peak_only(0, multiblock, DELIVERY_LATENCY + shift)
+                      for multiblock in range(STREAM_MULTIBLOCKS)
+                      for shift in range(-(SHIFTS // 2), SHIFTS // 2 + 1)]
+
+    def write(self, root, initial_present):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        params = [0] * 64
+        params[0] = CASE_MAGIC
+        params[1] = self.cap_start
+        params[2] = BULK_DELAY
+        params[3] = DAMPING
+        for tap, value in enumerate(FIR_TAPS):
+            params[4 + tap] = value & 0xFFFF
+        params[8] = RELEASE_PHASE
+        params[9] = len(self.program)
+        params[10] = len(self.iterations)
+        params[11] = self.stream.number
+        params[12] = DELIVERY_LATENCY
+        for index, (path, multiblock, sends, _, _) in enumerate(self.iterations):
+            params[16 + 4 * index] = path
+            params[17 + 4 * index] = multiblock
+            params[19 + 4 * index] = int(sends)
+        for slot, value in self.extra.items():
+            params[slot] = value & 0xFFFFFFFF
+        write_lines(os.path.join(folder, "params.hex"), [f"{value & 0xFFFFFFFF:08x}" for value in params])
+        write_lines(os.path.join(folder, "peaks.hex"), [f"{value:08x}" for value in self.peaks])
+        write_lines(os.path.join(folder, "ucode.hex"), [f"{word:016x}" for word in self.program])
+        present = [engine.coefficient_word(w) for path in range(2) for w in initial_present[path]]
+        write_lines(os.path.join(folder, "present.hex"), [f"{word:09x}" for word in present])
+        # PEAK of iteration i and a release in multiblock j at 16 i + j, its coefficients from 256 i + 16 j
+        peaks = [peak for iteration in self.iterations for peak in iteration[3]]
+        write_lines(os.path.join(folder, "expect_peak.hex"), [f"{value:08x}" for value in peaks or [0]])
+        coefficients = [word for iteration in self.iterations for words in iteration[4] for word in words]
+        write_lines(os.path.join(folder, "coef.hex"), [f"{word:09x}" for word in coefficients or [0]])
+
+
+def write_lines(path, lines):
+    with open(path, "w") as out:
+        out.write(HEADER)
+        for line in lines:
+            out.write(line + "\n")
+
+
+def short_program():
+    return [
+        ucode.instruction(ucode.CAPTURE),
+        ucode.instruction(ucode.CORRELATE, lag_first=0, lag_last=31),
+        ucode.instruction(ucode.PEAK),
+        ucode.instruction(ucode.END),
+    ]
+
+
+def link_program():
+    return [
+        ucode.instruction(ucode.CAPTURE),
+        ucode.instruction(ucode.LINK_WAIT),
+        ucode.instruction(ucode.SEND),
+        ucode.instruction(ucode.END),
+    ]
+
+
+def check_link_layer(stream):
+    # Send two lanes of the stream through the transmitter and the receive model
+    lanes = lane_tx.split_lanes([lane_tx.pack_sample(*s) for s in stream.observation[0]],
+                                [lane_tx.pack_sample(*s) for s in stream.observation[1]])
+    for lane, words in enumerate(lanes):
+        transmitter = lane_tx.LaneTransmitter()
+        receiver = link_rx.LaneReceiver()
+        offered = []
+        for index, (header, data) in enumerate(transmitter.run(words + words)):
+            offer = receiver.block(header, data)
+            if receiver.events.crc_failed or receiver.events.misaligned or receiver.events.lock_lost:
+                raise SystemExit(f"link check: lane {lane} event at block {index}")
+            if offer is not None:
+                offered.append((index, offer))
+        if not offered or any(offer.data != (words + words)[index] for index, offer in offered):
+            raise SystemExit(f"link check: lane {lane} payload differs after the receive model")
+    print("link check: transmitter and receive model agree on all four lanes")
+
+
+def initial_set(path):
+    # A present set near the amplifier's own terms, so an update starts from non-zero values
+    scale = [1, 4, 16, 64]
+    guess = {(1, 0): 0.9, (1, 1): 0.05, (3, 0): -0.1 + 0.04j}
+    words = [(0, 0)] * engine.TERMS
+    for (order, tap), value in guess.items():
+        value = value / scale[(order - 1) // 2] * (1 + 0.1 * path)
+        words[4 * ((order - 1) // 2) + tap] = (round(value.real * 32768), round(value.imag * 32768))
+    return words
+
+
+def build(root):
+    streams = {number: Stream(number, **settings) for number, settings in STREAMS.items()}
+    for number, stream in streams.items():
+        stream.write(os.path.join(root, f"stream{number}"))
+    check_link_layer(streams[0])
+
+    zero = [[(0, 0)] * engine.TERMS for _ in range(2)]
+    full = ucode.default_program()
+    cases = []
+
+    # Sustained workload: path 0 from zero, path 1 from a loaded set
+    present = [zero[0], initial_set(1)]
+    workload = Case("workload", streams[0], full, [list(p) for p in present])
+    workload.iterate(0, None)
+    workload.iterate(1, None)
+    cases.append((workload, present))
+
+    # Short program, with the PEAK of every release multiblock and delivery latency near the stated one
+    for name in ("latency", "reset", "apb"):
+        case = Case(name, streams[0], short_program())
+        case.peak_table()
+        cases.append((case, zero))
+
+    # Lane faults end in link errors, so the program only captures, waits and sends
+    cases.append((Case("lane_faults", streams[0], link_program()), zero))
+
+    # Backpressure on the coefficient port
+    backpressure = Case("backpressure", streams[0], full, [list(p) for p in present])
+    backpressure.iterate(1, 11)
+    cases.append((backpressure, present))
+
+    # Correlation peak at both ends of the lag range
+    for number, name, path in ((1, "lag_low", 0), (2, "lag_high", 1)):
+        case = Case(name, streams[number], full)
+        case.iterate(path, 2)
+        cases.append((case, zero))
+
+    # A window with a link error leaves the present set for the next iteration
+    hold_present = [initial_set(0), zero[1]]
+    hold = Case("link_hold", streams[0], full, [list(p) for p in hold_present])
+    hold.iterate(0, 4, sends=False)
+    hold.iterate(0, 6)
+    cases.append((hold, hold_present))
+
+    # Faults while a capture's link status is still open: with C + B = 132 the
+    # last observation sample is sample 2 of a multiblock
+    late = Case("late_fault", streams[0], link_program(), cap_start=74)
+    for multiblock in (1, 3, 5):
+        late.iterations.append((0, multiblock, False, [0] * STREAM_MULTIBLOCKS,
+                                [[0] * engine.TERMS] * STREAM_MULTIBLOCKS))
+    cases.append((late, zero))
+
+    for case, initial in cases:
+        case.write(root, initial)
+        print(f"{case.name}: written")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    args = parser.parse_args()
+    build(args.out)
+
+
+if __name__ == "__main__":
+    main()
