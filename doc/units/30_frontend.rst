@@ -301,16 +301,29 @@ reaches the macro pins one cycle after its last sample leaves the FIR.
 Pipelining
 ----------
 
-Every product is formed by a radix-4 Booth multiplier in two stages. The
-first selects the partial products and compresses them, with any rounding
-constant and addend, into a carry-save pair, and the second adds the pair.
-The recoded digits of mu and of the FIR taps are held in registers, because
-these operands stay fixed for the pass, and the dynamic operands are recoded
-in the stage before the multiplier. The Horner additions ride in the
-multipliers as addends, so each Horner step takes two cycles. The division
-by six compresses ten rows and is split after three compressor levels, so it
-takes three cycles. No stage holds more than one carry-propagate adder of up
-to 38 bits.
+Every product is formed by a radix-4 Booth multiplier. Its first stage
+selects the partial products and compresses them, with any rounding constant
+and addend, into a carry-save form of two rows, or of three rows where nine
+or more rows enter. The second stage takes a third row through one more
+level of full adders and adds the last two. The rows carry no sign
+extension. Each row's sign bit is inverted, and the constant that this
+leaves is placed in the free top bits of the second row, so the high columns
+hold no repeated sign bits. The recoded digits of mu, of the FIR taps and of the
+weights are registered inside each multiplier in two copies, one for each
+half of its rows, so that no digit register drives more than about twenty
+select gates. The dynamic operands are recoded in the stage before the multiplier.
+
+The Horner additions ride in the multipliers as addends, so each Horner step
+takes two cycles. The division by six compresses twelve rows and is split
+after three compressor levels, so it takes three cycles. The two squares of
+the power stay in carry-save form and are added, with the rounding constant,
+in one compressor ahead of a single carry-propagate adder. The FIR's four
+products also stay in carry-save form. Their twelve rows and the rounding
+constant are added in one tree that is registered after three levels, and
+the last two levels, the carry-propagate adder and the clamp take a cycle
+each. The FIR keeps its latency of seven cycles, because the target writes
+must stay on odd cycles, so the pass schedule above is unchanged. No stage
+holds more than one carry-propagate adder of up to 38 bits.
 
 Reset and clock gating
 ----------------------
