@@ -385,7 +385,7 @@ capture. ``SEND`` then does one of two things.
   coefficient port, ``coef_addr`` = {path, term}. ``coef_valid`` rises with
   ``coef_data`` and both hold until a cycle with ``coef_ready`` high; the
   next coefficient follows at least three cycles later. When all 16 are
-  taken, the candidates are copied into the present set of the path (18
+  taken, the candidates are copied into the present set of the path (20
   cycles).
 * Link closed with an error: nothing is sent and the candidates are
   dropped. The present set stays as it was.
@@ -448,9 +448,9 @@ Register block interface
    * - ``peak_lag``, ``peak_frac``
      - ``delay_int`` and ``delay_frac`` of the last peak fit
    * - ``coef_req``
-     - present-set access; ``coef_ack`` one cycle later, with
+     - present-set access; ``coef_ack`` two cycles later, with
        ``coef_rdata`` for a read. A write while ``busy`` is refused with
-       ``coef_err``. Reads are always answered; during the last 18 cycles of
+       ``coef_err``. Reads are always answered; during the last 20 cycles of
        an iteration that commits, a read may find part of the new set.
    * - ``damping``
      - read during ``FACTOR``
@@ -466,31 +466,41 @@ Cycle counts
    * - Pass
      - Cycles
      - LANES = 6
+     - LANES = 8
    * - ``CORR``
      - per pass ``LANES`` + p + 501
      - 3,089
+     - 2,076
    * - ``PEAK``
-     - about 50
-     - 52
+     - 56
+     - 56
+     - 56
    * - ``BASIS``
      - 2,578 and the fetch
+     - 2,583
      - 2,583
    * - ``RESID``
      - 16 a word, 240 words
      - 3,866
+     - 3,868
    * - ``GRAM``
      - per job ``LANES`` + 486, ceil(152 / ``LANES``) jobs
      - 12,786
+     - 9,387
    * - ``FACTOR``
-     - about 4,200
-     - 4,222
+     - about 20 + k a factor or substitution entry with k products,
+       27 + k a pivot, and the column copies
+     - 4,579
+     - 4,585
    * - ``SEND``
-     - 4 to 5 a coefficient without back-pressure, and the commit
-     - 95
+     - at least four a coefficient, and the commit (measured with
+       ``coef_ready`` high two cycles in three)
+     - 98
+     - 106
 
-Each instruction adds four cycles of fetch. With a capture of about 20
-cycles the unit test gives 26,729 cycles at ``LANES`` = 6 and 22,882 at
-``LANES`` = 8. In the chip the capture adds its reference window (512 cycles),
+Each instruction adds four cycles of fetch. With a capture of 26 cycles the
+unit test gives 27,093 cycles at ``LANES`` = 6, 24,652 at 7 and 22,697 at 8.
+In the chip the capture adds its reference window (512 cycles),
 ``CAP_START``, the observation delay and the wait for a release pulse, and
 the link wait adds whatever of the link status is still open. The testbench
 therefore measures the iteration from ``ITER_CYCLES``; the model does not
@@ -499,7 +509,7 @@ predict it.
 Verification
 ------------
 
-``tests/unit/engine/run.sh`` runs the unit tests in the simulator.
+``tests/unit/engine/run_engine.py`` builds and runs the unit tests in Verilator.
 
 .. list-table::
    :header-rows: 1
