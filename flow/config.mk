@@ -1,0 +1,41 @@
+# Fecht-DPD flow settings
+
+export DESIGN_NAME = fecht_dpd
+export DESIGN_NICKNAME = fecht_dpd
+export PLATFORM = asap7
+export FECHT_FLOW = $(dir $(DESIGN_CONFIG))
+
+# Synthesis
+# The netlist comes from the project's own synthesis at the slow corner.
+export SYNTH_NETLIST_FILES = $(FECHT_NETLIST)
+export SDC_FILE = $(FECHT_FLOW)../constraints/fecht_dpd.sdc
+export CORNER = WC
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SRAM macros
+export FECHT_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(FECHT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FECHT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Floorplan
+# floorplan.tcl writes the outline, macros and pins as a DEF before this
+# stage reads it. Rows keep 0.27 um from a macro, so that a 14.85 um channel
+# still holds rows of 14 um, which get taps.
+export FLOORPLAN_DEF = $(RESULTS_DIR)/fecht_dpd_floorplan.def
+export MACRO_ROWS_HALO_X = 0.27
+export MACRO_ROWS_HALO_Y = 0.27
+export POST_FLOORPLAN_TCL = $(FECHT_FLOW)scan_swap.tcl
+export PDN_TCL = $(FECHT_FLOW)pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,76 @@
+# Fecht-DPD flow targets
+
+FLOW_BUILD ?= build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/fecht_dpd/base
+SYNTH_NETLIST = $(FLOW_BUILD)/synth/fecht_dpd.v
+FLOORPLAN_LAYOUT = $(FLOW_BUILD)/floorplan/fecht_dpd.def
+PLACED_LAYOUT = $(FLOW_BUILD)/place/fecht_dpd.def
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# Cells and libraries
+# The platform bars the weak and scan cells from mapping. DFFHQx4 is barred
+# too, because it has no scan twin.
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_VT = LVT RVT
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SLOW_LIBS = $(foreach vt,$(FLOW_VT),$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS = $(addprefix $(ASAP7_LIB)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_128x64.lib)
+LAYOUT_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(FLOW_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	$(addprefix $(ASAP7_LEF)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef)
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_LAYOUT)
+
+place: $(PLACED_LAYOUT)
+
+# Synthesize at the slow corner
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/fecht_dpd.sdc tools/synth.tcl
+	$(call synthesize,$@,$(FLOW_BUILD)/synth)
+
+# Load the netlist and constraints into the flow
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/fecht_dpd.sdc flow/config.mk
+	$(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+# Derive the outline, place macros and pins
+$(FLOW_RESULTS)/fecht_dpd_floorplan.def: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl
+	$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/floorplan.tcl) RUN_LOG_NAME_STEM=2_0_outline
+
+# Cut rows, add taps, swap scan flops and build the grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/fecht_dpd_floorplan.def flow/scan_swap.tcl flow/pdn.tcl
+	$(FLOW_AFTER_SYNTH) do-floorplan
+
+$(FLOORPLAN_LAYOUT): $(FLOW_RESULTS)/2_floorplan.odb
+	@mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# Place, repair and legalize
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_AFTER_SYNTH) do-place
+
+$(PLACED_LAYOUT): $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# Constraints and taps of the placed design
+early: $(PLACED_LAYOUT)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_LAYOUT) --out $(BUILD)/signoff/early
+
+# Hold the layout to the floorplan and scan targets
+CHECK_FLOORPLAN = LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit scripts/check_floorplan.tcl
+check-floorplan: $(FLOORPLAN_LAYOUT) $(PLACED_LAYOUT)
+	CHECK_STAGE=floorplan LAYOUT=$(FLOORPLAN_LAYOUT) FLOW_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+	CHECK_STAGE=place LAYOUT=$(PLACED_LAYOUT) FLOW_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+
+# Show the check failing on a bad floorplan
+check-floorplan-bad:
+	@if CHECK_STAGE=floorplan LAYOUT=tests/cases/bad_floorplan.def FLOW_SETTINGS=tests/cases/bad_floorplan.mk \
+	  $(CHECK_FLOORPLAN); then echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
+	else echo "check-floorplan-bad: the bad floorplan failed, as it must"; fi
