@@ -1,0 +1,62 @@
+include = "signoff/fecht_dpd.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/fecht_dpd.v"
+def = "build/flow/final/fecht_dpd.def"
+gds = "build/flow/final/fecht_dpd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fecht_dpd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fecht_dpd.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# Drivers and loads of every port, as the SDC sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["lane0_data*", "lane0_header*", "lane0_valid", "lane1_data*", "lane1_header*", "lane1_valid", "lane2_data*", "lane2_header*", "lane2_valid", "lane3_data*", "lane3_header*", "lane3_valid"]
+modes = ["shift"]
+input_ns = [0.0, 0.950]
+
+[[timing.port]]
+name = ["ref_data*", "ref_valid", "coef_data*", "coef_addr*", "coef_valid", "coef_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["release_pulse"]
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
