@@ -373,7 +373,9 @@ adds the two accumulators as hi * 2^15 + lo. The candidate coefficients are
 The products of the factor and of both substitutions run on lanes 0 and 1,
 which solve configures and feeds directly; the other lanes are switched off
 for the pass. Solve's own two-stage 16x16 multiplier forms the scaling and
-the Newton products.
+the Newton products. It registers its operands with B already Booth-encoded,
+keeps the rows in carry-save form after the first stage and adds them in the
+second.
 
 Link wait, send and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,6 +459,12 @@ Register block interface
 
 The present coefficients of both paths (32 x 36 bits) reset to zero.
 
+Solve, its two stores and the present set run on a clock gate of their own
+(``u_solve.u_clock_gate``, test enable on ``scan_en``). It is enabled during
+reset, while ``busy`` is high or solve is not idle, for the ``done`` pulse,
+while a store from the sequencer is on its way, and for the three cycles of a
+present-set access, so that you can read the present set at any time.
+
 Cycle counts
 ------------
 
@@ -472,9 +480,9 @@ Cycle counts
      - 3,089
      - 2,076
    * - ``PEAK``
-     - 56
-     - 56
-     - 56
+     - 58
+     - 58
+     - 58
    * - ``BASIS``
      - 2,578 and the fetch
      - 2,583
@@ -499,7 +507,7 @@ Cycle counts
      - 106
 
 Each instruction adds four cycles of fetch. With a capture of 26 cycles the
-unit test gives 27,093 cycles at ``LANES`` = 6, 24,652 at 7 and 22,697 at 8.
+unit test gives 27,093 cycles at ``LANES`` = 6, 24,652 at 7 and 22,701 at 8.
 In the chip the capture adds its reference window (512 cycles),
 ``CAP_START``, the observation delay and the wait for a release pulse, and
 the link wait adds whatever of the link status is still open. The testbench

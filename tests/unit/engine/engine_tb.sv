@@ -194,7 +194,7 @@ module engine_tb #(parameter int LANES = 6);
   );
 
   dpd_solve #(.LANES(LANES)) u_solve (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .test_en(1'b0),
     .path(it_path), .iter_busy(busy), .damping(damping),
     .peak_start(solve_peak), .factor_start(solve_factor), .send_start(solve_send),
     .discard(solve_discard), .done(solve_done),
