@@ -312,6 +312,16 @@ hold no repeated sign bits. The recoded digits of mu, of the FIR taps and of the
 weights are registered inside each multiplier in two copies, one for each
 half of its rows, so that no digit register drives more than about twenty
 select gates. The dynamic operands are recoded in the stage before the multiplier.
+Where a multiplicand would drive more than about ten rows (the power u and
+its square, the weighted sample, the FIR's pre-added pairs and the divider's
+input), its register is duplicated and each copy drives half of the rows.
+
+The sub-filters take two cycles. The first compresses the six shifted
+samples of each coefficient and a constant row into carry-save form, and the
+second adds the two rows. Each row holds a sample with its sign bit
+inverted, or, where the sample is subtracted, with all its other bits
+inverted, so the rows need no sign extension. The constant row is the sum of the corrections that
+this leaves, modulo 2^20: 0xC0004 for a3, 0xA0006 for a2 and for a1.
 
 The Horner additions ride in the multipliers as addends, so each Horner step
 takes two cycles. The division by six compresses twelve rows and is split
@@ -333,6 +343,10 @@ Reset and clock gating
 whatever they held, and the next pass overwrites all of them. The datapath
 registers have no reset. They are cleared by the stream starts, which load
 zeros for the samples before n = 0.
+
+The store's address and enables are selected by four copies of ``busy``,
+one for each pair of macros, because ``busy`` alone would drive about eighty
+pins.
 
 The basis unit's datapath runs on a clock gate (``u_basis_gate``) that is
 enabled while ``busy`` is high. The interpolator has its own gate
