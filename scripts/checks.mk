@@ -1,0 +1,112 @@
+# Project checks beside sign-off
+
+include tools/checks_tools.mk
+
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_LAYOUT ?= $(PLACED_LAYOUT)
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
+CHECK_SDC ?= constraints/fecht_dpd.sdc
+CHECK_MODES ?= func shift
+SPEF_SS ?=
+SPEF_FF ?=
+STA_RUN = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+
+# Cells and libraries of every threshold voltage
+CHECK_VT = LVT RVT SLVT
+CHECK_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(ASAP7_LEF)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef)
+corner_libs = $(foreach vt,$(CHECK_VT),$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(MACRO_LIBS)
+TIMING_ENV = LAYOUT_LEFS="$(CHECK_LEFS)" LIBS_SS="$(call corner_libs,SS)" LIBS_FF="$(call corner_libs,FF)" \
+	SDC=$(CHECK_SDC) SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Cell functions for gate-level runs
+CELL_LIBERTY = $(addprefix $(ASAP7_LIB)/asap7sc7p5t_,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz \
+	OA_RVT_TT_nldm_211120.lib.gz SEQ_RVT_TT_nldm_220123.lib SIMPLE_RVT_TT_nldm_211120.lib.gz)
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = $(sort $(wildcard models/*.sv))
+
+.PHONY: checks gray-report clock-report design-figures scan-flush xprop
+.PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad
+
+checks: gray-report clock-report design-figures scan-flush xprop
+
+# Largest delay and spread of every Gray pointer bus
+gray-report:
+	@$(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/gray $(STA_RUN) scripts/gray_report.tcl
+
+# Show the report failing with one synchronizer stage moved far from its pointer
+gray-report-bad:
+	@mkdir -p $(CHECKS_BUILD)/gray_bad
+	@LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT=$(CHECK_LAYOUT) BAD_LAYOUT=$(CHECKS_BUILD)/gray_bad/far_sync.def \
+	  $(STA_RUN) tests/cases/gray_far_sync.tcl
+	@if $(TIMING_ENV) LAYOUT=$(CHECKS_BUILD)/gray_bad/far_sync.def REPORT_DIR=$(CHECKS_BUILD)/gray_bad \
+	  $(STA_RUN) scripts/gray_report.tcl; then echo "gray-report-bad: FAIL the far stage passed"; exit 1; \
+	else echo "gray-report-bad: PASS the far stage failed, as it must"; fi
+
+# Skew and insertion delay of every clock at each corner and mode
+clock-report:
+	@failed=0; for mode in $(CHECK_MODES); do for corner in SS FF; do \
+	  $(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/clock SIGNOFF_MODE=$$mode CORNER=$$corner \
+	  $(STA_RUN) scripts/clock_report.tcl || failed=1; done; done; \
+	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; echo "clock-report: PASS"
+
+# Utilization, SLVT share and cell count
+design-figures:
+	@LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/figures \
+	  $(STA_RUN) scripts/design_figures.tcl
+
+# Show the figures failing on a layout mostly of SLVT cells
+design-figures-bad:
+	@if LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT=tests/cases/slvt_heavy.def REPORT_DIR=$(CHECKS_BUILD)/figures_bad \
+	  $(STA_RUN) scripts/design_figures.tcl; then echo "design-figures-bad: FAIL the SLVT layout passed"; exit 1; \
+	else echo "design-figures-bad: PASS the SLVT layout failed, as it must"; fi
+
+# Shift a pattern through every scan chain of the netlist
+SCAN_FLUSH = python3 scripts/scan_flush.py --liberty $(CELL_LIBERTY) --macros $(MACRO_MODELS) \
+	--threads $(CHECK_THREADS)
+scan-flush:
+	@$(SCAN_FLUSH) --netlist $(CHECK_NETLIST) --top fecht_dpd --chains 16 --out $(CHECKS_BUILD)/scan
+
+# Flush a small hand-made chain, then show a broken one failing
+scan-flush-small:
+	@$(SCAN_FLUSH) --netlist tests/cases/scan_chain_small.v --top scan_chain_small --chains 2 \
+	  --out $(CHECKS_BUILD)/scan_small
+
+scan-flush-bad:
+	@if $(SCAN_FLUSH) --netlist tests/cases/scan_chain_broken.v --top scan_chain_small --chains 2 \
+	  --out $(CHECKS_BUILD)/scan_broken; then echo "scan-flush-bad: FAIL the broken chain passed"; exit 1; \
+	else echo "scan-flush-bad: PASS the broken chain failed, as it must"; fi
+
+# No control output unknown after every reset
+XPROP_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/xprop/xprop_tb.sv
+XPROP_FILES ?= $(XPROP_RTL_FILES)
+XPROP_SEED ?= 1
+xprop:
+	@mkdir -p $(CHECKS_BUILD)/xprop
+	@printf '%s\n' $(abspath $(XPROP_FILES)) > $(CHECKS_BUILD)/xprop/files.f
+	@scripts/xprop_check.sh $(CHECKS_BUILD)/xprop/xprop.log \
+	  $(call simulate_four_state,$(CHECKS_BUILD)/xprop/files.f,xprop_tb,$(XPROP_SEED),)
+
+# The same on a netlist, every threshold voltage mapped to the kit's RVT models
+XPROP_NETLIST ?= $(CHECK_NETLIST)
+KIT_MODELS = $(addprefix $(CELL_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+xprop-netlist:
+	@mkdir -p $(CHECKS_BUILD)/xprop_netlist
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(XPROP_NETLIST) > $(CHECKS_BUILD)/xprop_netlist/netlist.v
+	@printf '%s\n' $(abspath $(CHECKS_BUILD)/xprop_netlist/netlist.v $(KIT_MODELS) $(MACRO_MODELS) tests/xprop/xprop_tb.sv) \
+	  > $(CHECKS_BUILD)/xprop_netlist/files.f
+	@scripts/xprop_check.sh $(CHECKS_BUILD)/xprop_netlist/xprop.log \
+	  $(call simulate_four_state,$(CHECKS_BUILD)/xprop_netlist/files.f,xprop_tb,$(XPROP_SEED),)
+
+# Show the check failing when the core reset is never applied
+xprop-bad:
+	@mkdir -p $(CHECKS_BUILD)/xprop_bad
+	@printf '%s\n' $(abspath $(XPROP_FILES)) > $(CHECKS_BUILD)/xprop_bad/files.f
+	@if scripts/xprop_check.sh $(CHECKS_BUILD)/xprop_bad/xprop.log \
+	  $(call simulate_four_state,$(CHECKS_BUILD)/xprop_bad/files.f,xprop_tb,$(XPROP_SEED),+skip_reset=core); \
+	then echo "xprop-bad: FAIL the skipped reset passed"; exit 1; \
+	else echo "xprop-bad: PASS the skipped reset failed, as it must"; fi
