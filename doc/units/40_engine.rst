@@ -44,7 +44,9 @@ one-cycle accumulate in simulation.
      - operand words, taps and control from the sequencer or solve
    * - S
      - operand select
-     - A and B chosen by the lane's configuration, B Booth-encoded
+     - A and B chosen by the lane's configuration, B Booth-encoded with the
+       conjugate signs applied, one copy of A and two of the digits for each
+       product
    * - M1
      - partial products
      - four products ``ar*br``, ``ai*bi``, ``ar*bi``, ``ai*br``, three
@@ -60,6 +62,10 @@ A product whose control word enters the broadcast register at the end of
 cycle t is in its accumulator from cycle t+5. The accumulator keeps its value
 until the next product addressed to it. Each lane has its own clock gate,
 enabled while a product is on its way through the lane or during reset.
+Each accumulator has a further gate, enabled only in the cycle in which it
+loads, in place of a load enable, so the accumulate loop holds no hold
+multiplexer. The clear select is registered in eight copies, one for each
+12 bits of each part.
 
 A lane is configured by a 14-bit word, written while the lane is idle. A
 lane whose ``active`` bit is clear ignores the broadcast.
@@ -373,9 +379,9 @@ adds the two accumulators as hi * 2^15 + lo. The candidate coefficients are
 The products of the factor and of both substitutions run on lanes 0 and 1,
 which solve configures and feeds directly; the other lanes are switched off
 for the pass. Solve's own two-stage 16x16 multiplier forms the scaling and
-the Newton products. It registers its operands with B already Booth-encoded,
-keeps the rows in carry-save form after the first stage and adds them in the
-second.
+the Newton products. It registers A and the Booth digits of B, the digits in
+two copies, keeps three rows in carry-save form after the first stage, and
+joins and adds them in the second.
 
 Link wait, send and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,17 +503,17 @@ Cycle counts
      - 9,387
    * - ``FACTOR``
      - about 20 + k a factor or substitution entry with k products,
-       27 + k a pivot, and the column copies
-     - 4,579
-     - 4,585
+       28 + k a pivot, and the column copies
+     - 4,595
+     - 4,601
    * - ``SEND``
      - at least four a coefficient, and the commit (measured with
        ``coef_ready`` high two cycles in three)
      - 98
-     - 106
+     - 104
 
 Each instruction adds four cycles of fetch. With a capture of 26 cycles the
-unit test gives 27,093 cycles at ``LANES`` = 6, 24,652 at 7 and 22,701 at 8.
+unit test gives 27,111 cycles at ``LANES`` = 6, 24,669 at 7 and 22,713 at 8.
 In the chip the capture adds its reference window (512 cycles),
 ``CAP_START``, the observation delay and the wait for a release pulse, and
 the link wait adds whatever of the link status is still open. The testbench
