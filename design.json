@@ -108,7 +108,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +seed=3",
       "+test=lane_faults",
       "+test=apb",
       "+test=backpressure",

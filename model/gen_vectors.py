@@ -30,11 +30,11 @@ DAMPING = 64
 FIR_TAPS = [328, -1311, 2621, 14746]
 
 # Loop delays in actuator samples, giving peaks near the middle and the ends
-# of the fitted lag range (1 to 30)
+# of the fitted lag range (1 to 30), and drive levels from light to full
 STREAMS = {
-    0: {"seed": 11, "loop_delay": 41.3},
-    1: {"seed": 12, "loop_delay": 55.4},
-    2: {"seed": 13, "loop_delay": 25.6},
+    0: {"seed": 11, "loop_delay": 41.3, "peak": 0.7},
+    1: {"seed": 12, "loop_delay": 55.4, "peak": 0.95},
+    2: {"seed": 13, "loop_delay": 25.6, "peak": 0.35},
 }
 
 SHIFTS = 9
@@ -66,10 +66,10 @@ def peak_word(result):
 
 
 class Stream:
-    def __init__(self, number, seed, loop_delay):
+    def __init__(self, number, seed, loop_delay, peak):
         self.number = number
         self.loop_delay = loop_delay
-        self.reference = [pa.reference_signal(2 * STREAM, seed + path) for path in range(2)]
+        self.reference = [pa.reference_signal(2 * STREAM, seed + path, peak=peak) for path in range(2)]
         self.observation = [pa.observe(self.reference[path], loop_delay) for path in range(2)]
 
     def window(self, path, multiblock, cap_start, latency=DELIVERY_LATENCY):
@@ -97,14 +97,15 @@ class Stream:
 
 
 class Case:
-    def __init__(self, name, stream, program, present=None, cap_start=CAP_START):
+    def __init__(self, name, stream, program, present=None, cap_start=CAP_START, damping=DAMPING):
         self.name = name
         self.cap_start = cap_start
+        self.damping = damping
         self.stream = stream
         self.program = program
-        self.present = present or [[(0, 0)] * engine.TERMS for _ in range(2)]
+        self.present = [list(words) for words in present] if present else [[(0, 0)] * engine.TERMS] * 2
+        self.initial = [list(words) for words in self.present]
         self.iterations = []
-        self.extra = {}
         self.peaks = [0] * (STREAM_MULTIBLOCKS * SHIFTS)
 
     def iterate(self, path, multiblock, sends=True):
@@ -119,7 +120,7 @@ class Case:
         words = [[0] * engine.TERMS for _ in range(STREAM_MULTIBLOCKS)]
         for choice in choices:
             ref, obs = self.stream.window(path, choice, self.cap_start)
-            result = engine.iterate(obs, ref, self.present[path], DAMPING, FIR_TAPS)
+            result = engine.iterate(obs, ref, self.present[path], self.damping, FIR_TAPS)
             peaks[choice] = peak_word(result)
             words[choice] = [engine.coefficient_word(w) for w in result["w_candidate"]]
             print(f"{self.name}: iteration {len(self.iterations)} path {path} multiblock {choice} "
@@ -144,14 +145,14 @@ class Case:
                       for multiblock in range(STREAM_MULTIBLOCKS)
                       for shift in range(-(SHIFTS // 2), SHIFTS // 2 + 1)]
 
-    def write(self, root, initial_present):
+    def write(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         params = [0] * 64
         params[0] = CASE_MAGIC
         params[1] = self.cap_start
         params[2] = BULK_DELAY
-        params[3] = DAMPING
+        params[3] = self.damping
         for tap, value in enumerate(FIR_TAPS):
             params[4 + tap] = value & 0xFFFF
         params[8] = RELEASE_PHASE
@@ -163,14 +164,13 @@ class Case:
             params[16 + 4 * index] = path
             params[17 + 4 * index] = multiblock
             params[19 + 4 * index] = int(sends)
-        for slot, value in self.extra.items():
-            params[slot] = value & 0xFFFFFFFF
         write_lines(os.path.join(folder, "params.hex"), [f"{value & 0xFFFFFFFF:08x}" for value in params])
         write_lines(os.path.join(folder, "peaks.hex"), [f"{value:08x}" for value in self.peaks])
         write_lines(os.path.join(folder, "ucode.hex"), [f"{word:016x}" for word in self.program])
-        present = [engine.coefficient_word(w) for path in range(2) for w in initial_present[path]]
+        present = [engine.coefficient_word(w) for path in range(2) for w in self.initial[path]]
         write_lines(os.path.join(folder, "present.hex"), [f"{word:09x}" for word in present])
-        # PEAK of iteration i and a release in multiblock j at 16 i + j, its coefficients from 256 i + 16 j
+        # Write the PEAK of iteration i after a release in multiblock j at line 16 i + j, and its
+        # coefficients from line 256 i + 16 j
         peaks = [peak for iteration in self.iterations for peak in iteration[3]]
         write_lines(os.path.join(folder, "expect_peak.hex"), [f"{value:08x}" for value in peaks or [0]])
         coefficients = [word for iteration in self.iterations for words in iteration[4] for word in words]
@@ -193,6 +193,27 @@ def short_program():
     ]
 
 
+def split_program():
+    """The default program with the correlation, residual and Gram passes each split in two."""
+    return [
+        ucode.instruction(ucode.CAPTURE),
+        ucode.instruction(ucode.CORRELATE, lag_first=0, lag_last=13),
+        ucode.instruction(ucode.CORRELATE, lag_first=14, lag_last=31),
+        ucode.instruction(ucode.PEAK),
+        ucode.instruction(ucode.BASIS),
+        ucode.instruction(ucode.RESIDUAL, word_first=ucode.WORD_FIRST, word_last=127),
+        ucode.instruction(ucode.RESIDUAL, word_first=128, word_last=ucode.WORD_LAST),
+        ucode.instruction(ucode.GRAM, word_first=ucode.WORD_FIRST, word_last=ucode.WORD_LAST,
+                          entry_first=0, entry_last=135),
+        ucode.instruction(ucode.GRAM, word_first=ucode.WORD_FIRST, word_last=ucode.WORD_LAST,
+                          entry_first=136, entry_last=ucode.ENTRY_LAST),
+        ucode.instruction(ucode.FACTOR),
+        ucode.instruction(ucode.LINK_WAIT),
+        ucode.instruction(ucode.SEND),
+        ucode.instruction(ucode.END),
+    ]
+
+
 def link_program():
     return [
         ucode.instruction(ucode.CAPTURE),
@@ -203,22 +224,44 @@ def link_program():
 
 
 def check_link_layer(stream):
-    # Send two lanes of the stream through the transmitter and the receive model
+    """Send every lane of the stream through the transmitter and the receive model.
+
+    One multiblock of each lane carries a wrong CRC, and the receive model
+    must report exactly that one and return every payload.
+    """
     lanes = lane_tx.split_lanes([lane_tx.pack_sample(*s) for s in stream.observation[0]],
                                 [lane_tx.pack_sample(*s) for s in stream.observation[1]])
     for lane, words in enumerate(lanes):
+        words = words + words
         transmitter = lane_tx.LaneTransmitter()
+        transmitter.corrupt_crc(5 + lane)
         receiver = link_rx.LaneReceiver()
-        offered = []
-        for index, (header, data) in enumerate(transmitter.run(words + words)):
+        failures = []
+        offered = 0
+        for index, (header, data) in enumerate(transmitter.run(words)):
             offer = receiver.block(header, data)
-            if receiver.events.crc_failed or receiver.events.misaligned or receiver.events.lock_lost:
-                raise SystemExit(f"link check: lane {lane} event at block {index}")
+            if receiver.events.misaligned or receiver.events.lock_lost:
+                raise SystemExit(f"link check: lane {lane} lost alignment at block {index}")
+            if receiver.events.crc_failed:
+                failures.append(index // lane_tx.BLOCKS_PER_MULTIBLOCK - 1)
             if offer is not None:
-                offered.append((index, offer))
-        if not offered or any(offer.data != (words + words)[index] for index, offer in offered):
-            raise SystemExit(f"link check: lane {lane} payload differs after the receive model")
+                offered += 1
+                if offer.data != words[index]:
+                    raise SystemExit(f"link check: lane {lane} block {index} differs after the receive model")
+        if offered < len(words) // 2 or failures != [5 + lane]:
+            raise SystemExit(f"link check: lane {lane} gave {offered} words and CRC failures {failures}")
     print("link check: transmitter and receive model agree on all four lanes")
+
+
+def lane_stream(stream, words=64):
+    """Header and data of lane 0 for words 1 to 64, as the testbench sends them after power-up.
+
+    The testbench transmitter starts with the scrambler all ones and a zero
+    CRC, and its first word is word 1 of the stream, which is block 1.
+    """
+    even, _ = lane_tx.split_path([lane_tx.pack_sample(*s) for s in stream.observation[0]])
+    transmitter = lane_tx.LaneTransmitter(block=1)
+    return [(header << 64) | data for header, data in transmitter.run(even[1:words + 1])]
 
 
 def initial_set(path):
@@ -227,7 +270,7 @@ def initial_set(path):
     guess = {(1, 0): 0.9, (1, 1): 0.05, (3, 0): -0.1 + 0.04j}
     words = [(0, 0)] * engine.TERMS
     for (order, tap), value in guess.items():
-        value = value / scale[(order - 1) // 2] * (1 + 0.1 * path)
+        value = value / scale[(order - 1) // 2] * (1 + 0.3 * path)
         words[4 * ((order - 1) // 2) + tap] = (round(value.real * 32768), round(value.imag * 32768))
     return words
 
@@ -235,57 +278,57 @@ def initial_set(path):
 def build(root):
     streams = {number: Stream(number, **settings) for number, settings in STREAMS.items()}
     for number, stream in streams.items():
-        stream.write(os.path.join(root, f"stream{number}"))
+        folder = os.path.join(root, f"stream{number}")
+        stream.write(folder)
+        write_lines(os.path.join(folder, "lane0.hex"), [f"{word:017x}" for word in lane_stream(stream)])
     check_link_layer(streams[0])
 
-    zero = [[(0, 0)] * engine.TERMS for _ in range(2)]
+    zero = [(0, 0)] * engine.TERMS
     full = ucode.default_program()
     cases = []
 
-    # Sustained workload: path 0 from zero, path 1 from a loaded set
-    present = [zero[0], initial_set(1)]
-    workload = Case("workload", streams[0], full, [list(p) for p in present])
+    # Model the workload, path 0 from zero and path 1 from a loaded set
+    workload = Case("workload", streams[0], full, [zero, initial_set(1)])
     workload.iterate(0, None)
     workload.iterate(1, None)
-    cases.append((workload, present))
+    cases.append(workload)
 
-    # Short program, with the PEAK of every release multiblock and delivery latency near the stated one
-    for name in ("latency", "reset", "apb"):
+    # Tabulate the PEAK of the short program for every release multiblock and delivery latency
+    for name in ("latency", "reset", "apb", "overflow"):
         case = Case(name, streams[0], short_program())
         case.peak_table()
-        cases.append((case, zero))
+        cases.append(case)
 
-    # Lane faults end in link errors, so the program only captures, waits and sends
-    cases.append((Case("lane_faults", streams[0], link_program()), zero))
+    # Give the lane faults a program that only captures, waits and sends
+    cases.append(Case("lane_faults", streams[0], link_program()))
 
-    # Backpressure on the coefficient port
-    backpressure = Case("backpressure", streams[0], full, [list(p) for p in present])
+    # Model one iteration for the back-pressure run, under a program with split passes
+    backpressure = Case("backpressure", streams[0], split_program(), [zero, initial_set(1)])
     backpressure.iterate(1, 11)
-    cases.append((backpressure, present))
+    cases.append(backpressure)
 
-    # Correlation peak at both ends of the lag range
-    for number, name, path in ((1, "lag_low", 0), (2, "lag_high", 1)):
-        case = Case(name, streams[number], full)
+    # Put the correlation peak at both ends of the lag range
+    for number, name, path, damping in ((1, "lag_low", 0, 600), (2, "lag_high", 1, 8)):
+        case = Case(name, streams[number], full, damping=damping)
         case.iterate(path, 2)
-        cases.append((case, zero))
+        cases.append(case)
 
-    # A window with a link error leaves the present set for the next iteration
-    hold_present = [initial_set(0), zero[1]]
-    hold = Case("link_hold", streams[0], full, [list(p) for p in hold_present])
+    # Model an iteration with a link error and the one after it, from the same present set
+    hold = Case("link_hold", streams[0], full, [initial_set(0), zero])
     hold.iterate(0, 4, sends=False)
     hold.iterate(0, 6)
-    cases.append((hold, hold_present))
+    cases.append(hold)
 
-    # Faults while a capture's link status is still open: with C + B = 132 the
-    # last observation sample is sample 2 of a multiblock
+    # End the observation window at sample 2 of a multiblock (C + B = 132), so that the link
+    # status stays open for most of two multiblocks
     late = Case("late_fault", streams[0], link_program(), cap_start=74)
     for multiblock in (1, 3, 5):
         late.iterations.append((0, multiblock, False, [0] * STREAM_MULTIBLOCKS,
                                 [[0] * engine.TERMS] * STREAM_MULTIBLOCKS))
-    cases.append((late, zero))
+    cases.append(late)
 
-    for case, initial in cases:
-        case.write(root, initial)
+    for case in cases:
+        case.write(root)
         print(f"{case.name}: written")
 
 
