@@ -5,6 +5,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 TOOL_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 # Synthesis: $(call synthesize,NETLIST,REPORT_FOLDER)
 SYNTH_EFFORT ?= medium
@@ -21,14 +22,15 @@ endef
 # The stock flow, with the router in OpenROAD's place
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_BUILD) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
-	FECHT_NETLIST=$(abspath $(SYNTH_NETLIST)) ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(DONT_USE)"
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	FECHT_NETLIST=$(abspath $(SYNTH_NETLIST)) ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(DONT_USE)" \
+	CLOCK_TREE_HOOK=$(abspath tools/clock_tree_hook.tcl)
 
 # Stages after synthesis keep its netlist
 FLOW_AFTER_SYNTH = $(FLOW_MAKE) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # One script in the router
-PNR_RUN = $(LAYPNR) -no_splash -no_init -threads $(TOOL_THREADS) -exit
+PNR_RUN = $(LAYPNR) -no_splash -no_init -threads $(FLOW_THREADS) -exit
 
 # Equivalence and simulation
 EQUIV_RUN = $(EQCHECK) --config
