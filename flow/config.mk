@@ -9,6 +9,7 @@ export FECHT_FLOW = $(dir $(DESIGN_CONFIG))
 # The netlist comes from the project's own synthesis at the slow corner.
 export SYNTH_NETLIST_FILES = $(FECHT_NETLIST)
 export SDC_FILE = $(FECHT_FLOW)../constraints/fecht_dpd.sdc
+export FECHT_SDC = $(SDC_FILE)
 export CORNER = WC
 
 # Corners
@@ -32,10 +33,27 @@ export POST_FLOORPLAN_TCL = $(FECHT_FLOW)scan_swap.tcl
 export PDN_TCL = $(FECHT_FLOW)pdn.tcl
 
 # Placement
+# The chains are stitched by location once the cells have their first
+# places.
+export POST_GLOBAL_PLACE_TCL = $(FECHT_FLOW)scan_stitch.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Routing layers
+# Clock trees and timing repair
+# Hold is repaired at the fast corner with 20 ps in hand beyond the
+# uncertainty. The routed layout's extraction took up to 15 ps off what the
+# global routes promised, and a margin of 10 ps left a scan path failing.
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+# Signals and clocks stay on M2 to M7, and M8 and M9 carry only the grid.
+# The kit's technology file has no antenna rules, so the antenna repair of
+# the router finds nothing to do.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FECHT_FLOW)global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FECHT_FLOW)upper_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FECHT_FLOW)final_report.tcl

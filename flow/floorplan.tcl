@@ -124,9 +124,11 @@ set x [expr {$x + $ram_width + $channel}]
 place_macro -macro_name [find_macro $ram_64 obs1] -location [list $x $y] -orientation R0 -exact
 
 # Place the microcode store under B7, by the sequencer
-# It hangs flush under B7, so that it closes no channel and leaves no short
-# rows beside it.
-set y [expr {$band_high - 21.6}]
+# It hangs under B7, so that it closes no channel and leaves no short rows
+# beside it. A gap of 0.432 um (nine M4 tracks, too low for a row) keeps the
+# router's way into B7's lowest pin, rd_out[0] at 0.048 um, clear of the
+# store's obstruction. Flush, that pin was left with a spacing violation.
+set y [expr {$band_high - 0.432 - 21.6}]
 place_macro -macro_name [find_macro $ram_ucode ucode] -location [list [expr {$north_row_end - $ram_width}] $y] -orientation R0 -exact
 
 # Check that the macros fit the outline

@@ -2,27 +2,36 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/fecht_dpd/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/fecht_dpd/base
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/fecht_dpd.v
 FLOORPLAN_LAYOUT = $(FLOW_BUILD)/floorplan/fecht_dpd.def
 PLACED_LAYOUT = $(FLOW_BUILD)/place/fecht_dpd.def
+FINAL_LAYOUT = $(FLOW_BUILD)/final/fecht_dpd.def
+FINAL_GDS = $(FLOW_BUILD)/final/fecht_dpd.gds
+FINAL_NETLIST = $(FLOW_BUILD)/final/fecht_dpd.v
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # Cells and libraries
 # The platform bars the weak and scan cells from mapping. DFFHQx4 is barred
-# too, because it has no scan twin.
+# too, because it has no scan twin. Synthesis maps to LVT and RVT, and the
+# layout's repairs may also swap cells to SLVT. SLVT is listed last, because
+# the first name gives the ties, taps, fill and hold buffers.
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
-FLOW_VT = LVT RVT
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-SLOW_LIBS = $(foreach vt,$(FLOW_VT),$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
+SYNTH_VT = LVT RVT
+FLOW_VT = LVT RVT SLVT
+slow_libs = $(foreach vt,$(1),$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SLOW_LIBS = $(call slow_libs,$(SYNTH_VT))
+LAYOUT_SLOW_LIBS = $(call slow_libs,$(FLOW_VT))
 MACRO_LIBS = $(addprefix $(ASAP7_LIB)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_128x64.lib)
 LAYOUT_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(FLOW_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
 	$(addprefix $(ASAP7_LEF)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef)
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route final gds flow-ci images early check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -51,12 +60,67 @@ $(FLOORPLAN_LAYOUT): $(FLOW_RESULTS)/2_floorplan.odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # Place, repair and legalize
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(FLOW_AFTER_SYNTH) do-place
 
 $(PLACED_LAYOUT): $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(dir $@)
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# Build the clock trees and repair timing against them
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_report.tcl \
+	flow/slack_report.tcl flow/vt_report.tcl tools/clock_tree_hook.tcl
+	$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	$(FLOW_AFTER_SYNTH) do-4_cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Route globally, repair, route in detail and fill the rows
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
+	$(FLOW_AFTER_SYNTH) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_AFTER_SYNTH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# Extract, report and write the final layout and its GDS
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/upper_layer_rc.tcl flow/final_report.tcl \
+	flow/clock_report.tcl flow/slack_report.tcl flow/vt_report.tcl
+	$(FLOW_AFTER_SYNTH) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_AFTER_SYNTH) do-gds
+
+$(FINAL_LAYOUT): $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+final: $(FINAL_LAYOUT) $(FINAL_GDS) $(FINAL_NETLIST)
+
+gds: $(FINAL_GDS)
+
+# Run the flow as far as it goes and hold its results to the pending list
+flow-ci: final
+	tclsh scripts/check_flow.tcl $(FLOW_REPORTS) signoff/pending
+
+# Draw the placed and the routed layout
+LAYOUT_IMAGE = LAYOUT_LEFS="$(LAYOUT_LEFS)" IMAGE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit flow/layout_image.tcl
+images: $(PLACED_LAYOUT) $(FINAL_LAYOUT)
+	@mkdir -p doc/images
+	IMAGE_SHOWS=density LAYOUT=$(PLACED_LAYOUT) IMAGE=doc/images/fecht_dpd_placed.png $(LAYOUT_IMAGE)
+	IMAGE_SHOWS=wires LAYOUT=$(FINAL_LAYOUT) IMAGE=doc/images/fecht_dpd_routed.png $(LAYOUT_IMAGE)
 
 # Constraints and taps of the placed design
 early: $(PLACED_LAYOUT)

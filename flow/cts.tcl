@@ -1,0 +1,286 @@
+# Fecht-DPD clock trees
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables cts
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trace a clock net back to its port
+# Returns the port, the first clock gate on the way (or none) and whether
+# the edge arrives inverted.
+proc clock_root {net} {
+  set gate ""
+  set inversions 0
+  while {1} {
+    foreach term [$net getBTerms] {
+      return [list [$term getName] $gate [expr {$inversions % 2}]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$driver getName]
+      }
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINV|INV)} $master -> kind]} {
+      if {$kind ne "BUF"} {
+        incr inversions
+      }
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+}
+
+# Take the SRAM clock pins off their clocks
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers around them, so they join the register tree later,
+# each under its own clock gate if it has one.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    dict set sram_pins $pin [clock_root [$pin getNet]]
+    $pin disconnect
+  }
+}
+puts "Clock trees: [dict size $sram_pins] SRAM clock pins taken off their clocks"
+
+# Collect the core_clk register pins, behind the clock gates too
+set root_net [[$block findBTerm core_clk] getNet]
+set xs {}
+set ys {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  set loads [list $iterm]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set loads [[[$inst findITerm GCLK] getNet] getITerms]
+  }
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+
+# Put the tap in the middle of the registers
+set tap_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set tap_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core [$block getCoreArea]
+puts [format "Clock trees: core_clk tap at %.1f %.1f um for %d registers" \
+  [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}] [llength $xs]]
+
+# Lay out the trunk from the corner pin to the tap
+# It runs north up the root strip and then east along the middle band, with
+# a buffer at least every 150 um. M6 and M7 carry that far with about 30 ps
+# of wire delay at SS, and more buffers would only add their own delay.
+set step [expr {150 * $dbu}]
+set points {}
+set north [expr {$tap_y - [$core yMin]}]
+set count [expr {int(ceil(double($north) / $step))}]
+for {set index 0} {$index < $count} {incr index} {
+  lappend points [list $pin_x [expr {[$core yMin] + $index * $north / $count}]]
+}
+set east [expr {$tap_x - $pin_x}]
+set count [expr {int(ceil(double($east) / $step))}]
+for {set index 0} {$index <= $count} {incr index} {
+  lappend points [list [expr {$pin_x + $index * $east / $count}] $tap_y]
+}
+
+# Build the trunk and hang every core_clk load on the tap
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set loads [$root_net getITerms]
+set source $root_net
+set trunk_nets [list [$root_net getName]]
+set index 0
+foreach point $points {
+  set buffer [odb::dbInst_create $block $trunk_master "core_clk_trunk_$index"]
+  $buffer setLocation [lindex $point 0] [lindex $point 1]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set source [odb::dbNet_create $block "core_clk_trunk_$index"]
+  $source setSigType CLOCK
+  [$buffer findITerm Y] connect $source
+  lappend trunk_nets [$source getName]
+  incr index
+}
+set tap_net $source
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $tap_net
+}
+global_connect
+detailed_placement
+puts "Clock trees: core_clk trunk of [llength $points] buffers to [$tap_net getName]"
+
+# Give the trunk single width and double spacing on M6 and M7
+# M7 allows only 0.032, 0.16 and 0.288 um and up, so the trunk keeps the
+# layers' own width, and the doubled spacing keeps neighbours from coupling
+# into it. The clock layers of global routing put it on M6 and M7.
+create_ndr -name clock_trunk -width {M6 *1 M7 *1} -spacing {M6 *2 M7 *2}
+foreach name [lrange $trunk_nets 0 end-1] {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# Keep the trunk as built
+# The tree builder then starts its balanced tree at the tap, and balances
+# the gated branches against the rest.
+set_dont_touch [get_cells core_clk_trunk_*]
+set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
+
+# Build every tree from SLVT buffers, with 15 ps of the skew target left
+# With LVT buffers core_clk took about 390 ps at SS, over its 380 ps target.
+# The tree's few hundred buffers add under one point to the SLVT share.
+set_wire_rc -clock -layer M5
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+clock_tree_synthesis -max_skew 45 -buf_list $tree_buffers
+
+# Find the driver of a net
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+# Find the leaf net whose driver stands nearest a pin
+proc nearest_leaf {pin leaves} {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach net [dict keys $leaves] {
+    lassign [[[driver $net] findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
+# Read the late arrival of core_clk at a pin at the slow corner
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 1 [get_pins $pin]]
+  if {![regexp {\(core_clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    error "cts: no arrival of core_clk at $pin"
+  }
+  return $late
+}
+
+# Hang each SRAM clock pin on the register tree
+# The macro gets a buffer of its own at its pin, driven from the nearest leaf
+# net behind the same clock gate, or from one of the three levels above it,
+# whichever clocks the macro nearest the mean arrival at the registers. The
+# pins of the north row lie at the top edge, far from any leaf, so the wire
+# there costs about a level.
+estimate_parasitics -placement
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict incr counts [[$inst findITerm CLK] getNet]
+  }
+}
+set leaves [dict create]
+dict for {net count} $counts {
+  lassign [clock_root $net] port gate inverted
+  if {$port eq "core_clk" && !$inverted} {
+    dict set leaves $net [list $count $gate]
+  }
+}
+set sum 0.0
+set registers 0
+dict for {net leaf} $leaves {
+  lassign $leaf count gate
+  set sum [expr {$sum + $count * [late_arrival [[driver $net] getName]/Y]}]
+  incr registers $count
+}
+set target [expr {$sum / $registers}]
+puts [format "Clock trees: mean late arrival at the leaf buffers %.1f ps" $target]
+set sram_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set index 0
+dict for {pin root} $sram_pins {
+  lassign $root port gate inverted
+  if {$port ne "core_clk" || $inverted} {
+    error "cts: [[$pin getInst] getName] is clocked from '$root', not from core_clk"
+  }
+  set macro [$pin getInst]
+  set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
+  lassign [$pin getAvgXY] found x y
+  set side [expr {$x < ([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$x + $side * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Try the leaf and the levels above it and keep the closest
+  set best ""
+  set source [nearest_leaf $pin [dict filter $leaves script {net leaf} {expr {[lindex $leaf 1] eq $gate}}]]
+  if {$source eq ""} {
+    error "cts: no register leaf behind '$gate' for [$macro getName]"
+  }
+  for {set level 0} {$level <= 3} {incr level} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    estimate_parasitics -placement
+    set error [expr {[late_arrival [$macro getName]/clk] - $target}]
+    if {$best eq "" || abs($error) < abs($best)} {
+      set best $error
+      set best_source $source
+    }
+    set upper [driver $source]
+    if {[string match core_clk_trunk_* [$upper getName]] || ![regexp {^BUF} [[$upper getMaster] getName]]} break
+    set source [[$upper findITerm A] getNet]
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best_source
+  puts [format "Clock trees: %s clocked from %s, %+.1f ps from the mean" [$macro getName] [$best_source getName] $best]
+  incr index
+}
+
+# Even out the trees by the timer, where the router has a step for it
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+source $::env(FECHT_SDC)
+estimate_parasitics -placement
+source $::env(FECHT_FLOW)clock_report.tcl
+source $::env(FECHT_FLOW)slack_report.tcl
+
+# Repair setup, and hold at the fast corner
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+source $::env(FECHT_FLOW)clock_report.tcl
+source $::env(FECHT_FLOW)slack_report.tcl
+source $::env(FECHT_FLOW)vt_report.tcl
+report_metrics 4 "cts final"
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

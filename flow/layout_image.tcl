@@ -1,0 +1,27 @@
+# Layout picture
+
+# Read the layout
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT)
+
+# Draw cells and wires, without names, fill and the power grid
+# The grid's straps would cover the whole block.
+set hidden {
+  Nets/Power Nets/Ground Instances/Physical/Fill\ cell Misc/Instances/Names Misc/Instances/Pins
+  Layers/M8 Layers/M9 Layers/V7 Layers/V8
+}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+
+# Show the cells' density where they are too small to draw
+# Rows are 0.27 um high, under a pixel at this size, so the placed
+# picture takes the density map and the routed one its wires.
+if {$::env(IMAGE_SHOWS) eq "density"} {
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
+puts "layout_image: wrote $::env(IMAGE)"
