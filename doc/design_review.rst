@@ -28,7 +28,7 @@ entry in ``signoff/pending`` or in the run record that says so.
        42 um pairs (observation, Gram and factor) stand in the middle band.
        Macros are flush with the core edges, pins sit only on edge spans that
        face rows, and the clock root has a 14 um strip at the south-west.
-     - The placed floorplan and ``scripts/check_floorplan.py`` in CI
+     - The placed floorplan and ``scripts/check_floorplan.tcl`` in CI
        (macro legality, keep-outs, pin sides, orientation).
    * - 2
      - A Gray-bus bound written in ns in a ps SDC bounds nothing useful, and

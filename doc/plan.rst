@@ -193,6 +193,13 @@ SRAMs, clock gates and synchronizers sit behind wrappers: ``dpd_sram_256x64``,
 integrated clock gate, with its test enable on ``scan_en``), ``dpd_sync`` and
 ``dpd_reset_sync``.
 
+The number of MAC lanes is the top-level parameter ``LANES``, chosen from 6
+to 8, because fewer than six lanes miss the iteration target of 28,000
+cycles. It is 6. The first synthesis gave 103,223 cells at six lanes, above
+the 82,000-cell estimate and below the 110,000 cells that sign-off fits on
+one level, and each further lane adds about 5,900 cells
+(``runs/01_first_synthesis.rst``).
+
 Memories
 ~~~~~~~~
 
@@ -252,6 +259,8 @@ workload run.
      - target minus the basis times the present coefficients
    * - Gram and gradient
      - 136 Gram entries and 16 gradient entries over the sum range
+       (samples 16 to 495, whose whole reference support lies inside the
+       windows)
    * - Factor and solve
      - damping, Cholesky factor with products on the MAC lanes, two
        substitutions, candidate coefficients
@@ -271,13 +280,23 @@ Crossings
 
 Each lane's write pointer (lane to core) and read pointer (core to lane) cross
 as 4-bit Gray codes into synchronizers of three stages in ``core_clk`` and two
-in the lane clock. Gray registers change only by single steps. The elastic
-buffer's words are read only when the synchronized write pointer shows them
-written. The pointer's synchronizer makes a word stable for at least three
-core cycles (2.03 ns) before it is read, so its bound is 600 ps, like the
-pointers'. The lane receiver's section derives it. Every crossing and asynchronous
-reset input is bounded by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``. No clock groups are used.
+in the lane clock. Outside a reset a Gray register changes only by single
+steps, and a pointer also returns to zero by steps. The elastic buffer's
+words are read only when the synchronized write pointer shows them written.
+A reset clears a pointer at once, so a receiver ignores the pointer while it
+sees the sender's synchronized reset, and the sender holds its pointer at
+zero until the far side has seen that reset end.
+
+A lane never holds off a write. Overflow and underflow are judged on the
+read side from the lap bit stored with each word, because the lane's view of
+the read pointer lags by about three reads and would report a healthy buffer
+as full. A lane reset, a loss of alignment, or a read that finds no word, a
+wrong lap or a misplaced start of multiblock while the deskew runs is a lane
+fault, and a capture whose link status is still open closes it as a link
+error.
+
+Every crossing and asynchronous reset input has a delay bound, derived under
+Timing plan below. No clock groups are used.
 
 The APB bridge passes a request to the core as a toggle with held address
 and data, and the core answers with a toggle and held read data. The core's
@@ -286,6 +305,589 @@ status reaches ``core_clk`` likewise. While its own reset or the sender's
 synchronized reset is asserted, a receiver's handshake state follows the
 synchronized request, so a toggle left from before the reset counts as
 seen.
+
+Timing plan
+-----------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, and both are checked
+at both corners in the ``func`` and ``shift`` modes. The constraints in
+``constraints/fecht_dpd.sdc`` are in ps. They derate every cell and wire by
+5% (1.05 late, 0.95 early) and the SRAMs by 10%, because the SRAMs have a
+typical view only.
+
+Core cycle
+~~~~~~~~~~
+
+A ``core_clk`` path from one flip-flop to the next leaves about 520 ps for
+logic and wire at SS. The setup time and the clock-to-output delay below are
+read from the kit's SS Liberty for an LVT scan flop (``SDFHx1``) at a clock
+slew of 40 ps and a load of a few fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 678.2
+   * - Setup uncertainty
+     - -20.0
+   * - Setup time of the capturing flop
+     - about -30
+   * - 5% late derate on the launching flop and the path
+     - about -30
+   * - Clock-to-output of the launching flop
+     - about -80
+   * - Logic and wire
+     - about 520
+
+The budget assumes an ideal clock. After clock-tree synthesis the timer
+charges each path with the skew of the built tree. About 520 ps is 12 to 14
+gate levels of the kit at SS, and every unit is pipelined to that depth. A
+16x16 multiplier takes two stages, and a 48-bit carry-propagate add takes a
+stage of its own.
+
+Pipelining
+~~~~~~~~~~
+
+Every SRAM reads in the cycle after its address, and its wrapper registers
+the read data next to the macro, in the channel that the macro's pins face.
+The data is therefore ready two cycles after the address. The macro's 218 ps
+from clock to output (240 ps with the derate) leaves about 370 ps for the
+wire to that register, so no logic comes before it.
+
+The basis and observation read data reach the MAC lanes through one
+broadcast register (stage B), and each lane then registers its operand
+select (S), the partial products (M1), the carry-save product (M2) and the
+accumulator (ACC). The broadcast's fan-out is paid in the stage from B to S,
+so that no path both crosses the array and selects. A product whose control
+word enters B at the end of cycle t is in its accumulator from cycle t+5.
+
+The accumulate loop (clear select, 3:2 compressor and 48-bit prefix adder)
+closes in one core cycle. It cannot be pipelined, because a lane adds a
+product into the same accumulator in consecutive cycles. To shorten it, the
+clear select is registered in eight copies, and each accumulator has its own
+clock gate in place of a load enable, so the loop holds no hold multiplexer.
+In RVT the loop would take about 680 ps at SS, more than the period, so its
+cells must be LVT or SLVT.
+
+Hold is repaired at FF with 20 ps of slack beyond the 10 ps uncertainty,
+because the routed extraction took up to 15 ps off the hold slack that the
+global routes had promised.
+
+Lane side
+~~~~~~~~~
+
+A lane word is sampled by the input register at the lane edge E0 and is in
+its elastic-buffer slot after the next edge, E1. Lock, descrambler,
+alignment, CRC and tags are combinational between the two, with about
+2.4 ns of logic and wire in the 2,712.7 ps lane cycle at SS. The pin to
+buffer latency is one lane cycle, against the four that the radio's link
+budget allows.
+
+Ports
+~~~~~
+
+Each port delay is measured from the clock's arrival at the register
+nearest the mean arrival of its domain in the layout, so the tree's
+insertion is not charged to the port. The actuator's ``core_clk`` tree must
+be balanced to that mean arrival. The outside delays are the same in both
+modes, and the minimum delay of every port is 0. Inputs are driven by a
+``BUFx4`` and outputs carry 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside in ``func``, after uncertainty (ps)
+   * - ``laneN_data``, ``laneN_header``, ``laneN_valid``
+     - ``laneN_clk``
+     - 950 input
+     - 1,708
+   * - ``ref_data``, ``ref_valid``, ``coef_ready``
+     - ``core_clk``
+     - 300 input
+     - 358
+   * - ``coef_valid``, ``coef_addr``, ``coef_data``
+     - ``core_clk``
+     - 300 output
+     - 358
+   * - ``release_pulse``
+     - ``core_clk``
+     - 340 input
+     - 318
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - 5,000 input
+     - 4,800
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - ``pclk``
+     - 5,000 output
+     - 4,800
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - the chain's clock (see Test)
+     - 40% of the period
+     - 60% of the period, less the uncertainty
+
+The scan ports keep the 40% budget in both modes, because the scan inputs
+reach the flops' ``SI`` pins in the ``func`` mode too.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+Every crossing has ``set_max_delay -ignore_clock_latency`` from the source
+register's clock pin to the receiving pin, and ``set_false_path -hold``,
+because the synchronizers own the hold side. Every source is a register with
+no logic behind it. A bound must be shorter than the least time from the
+launch to the read that it protects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Signals
+     - Bound
+     - Least time from launch to read
+   * - Lane to core and core to lane, pointers
+     - ``write_gray``, ``read_gray``
+     - 600 ps, bit spread at most 100 ps
+     - one core period (678 ps) between two steps
+   * - Lane to core, buffer words
+     - ``slot_word`` to ``rd_word``
+     - 600 ps
+     - three core periods (2,035 ps)
+   * - Lane to core and core to lane, flags
+     - lane ``rst_n``, ``aligned``, ``event_toggle``, core ``rst_n``
+     - 600 ps
+     - the guarded pointer moves a lane period (2,713 ps) or six core
+       periods (4,069 ps) later
+   * - ``pclk`` to ``core_clk``
+     - ``req_toggle``, held request, APB reset status
+     - 1,000 ps
+     - three core periods (2,035 ps)
+   * - ``core_clk`` to ``pclk``
+     - ``ack_toggle``, held answer, ``irq_level``, core reset status
+     - 1,000 ps
+     - two ``pclk`` periods (20 ns)
+   * - Reset inputs
+     - ``core_rst_n``, ``laneN_rst_n``, ``presetn``
+     - 1,000 ps from the port
+     - the shortest reset (32.6 ns)
+
+The read pointer can step in consecutive core cycles while the deskew
+rewinds it. Because every bit of a Gray bus arrives between 0 and 600 ps
+after its step, two steps never overlap at the receiver, which therefore
+sees at most one bit in change. The write pointer steps at most once a lane
+cycle.
+
+A buffer word is written at the same lane edge at which the write pointer
+steps past it. The pointer needs three ``core_clk`` edges to reach
+``rd_avail`` (two synchronizer stages after the first capture, and the
+``rd_avail`` register), so the word is read at least 2,035 ps after its
+write.
+
+A flag must reach the far side before the pointer that it guards. A lane
+sends its reset and ``aligned`` at once and moves its write pointer no
+earlier than one lane cycle later. The core sends its reset at once and
+clears its read pointer six core cycles (4,069 ps) later, which is more than
+a lane cycle and the 600 ps bound together, so the lane sees the core in
+reset before the pointer moves. The release window and the lane-fault
+timings in the lane receiver's section count the same 600 ps.
+
+The APB bridge launches the held request at the ``pclk`` edge that inverts
+``req_toggle``. The register block loads it at the fourth ``core_clk`` edge,
+counting the edge at which the first synchronizer stage caught the toggle,
+which is at least three core periods after the launch. A bound of 1,000 ps
+leaves 1,035 ps. The held answer is loaded two ``pclk`` edges after the
+edge that caught ``ack_toggle``, at least 20 ns after its launch. A reset
+input's bound keeps every synchronizer's view of the assertion within 1 ns,
+far inside the shortest reset (12 lane cycles).
+
+You can print every Gray bus's largest delay and bit spread at SS and FF on a
+layout with ``make gray-report``.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+At most 32% of the logic cells may be SLVT. Fill, decap and tap cells are
+not counted. Synthesis maps to LVT and RVT only. The layout's timing repairs
+may swap a cell to SLVT where a path needs it, and the clock trees are built
+from SLVT buffers. The flow prints the count of each threshold voltage after
+clock-tree synthesis and in its final report.
+
+Floorplan
+---------
+
+The outline is 1.5:1, with the long sides east and west, because those edges
+carry 448 of the 568 signal pins and the two rows of 84 um SRAMs need the
+height. ``flow/floorplan.tcl`` derives the outline from the netlist at each
+run, so the figures below follow the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - Cell area
+     - every cell of the netlist, with each plain flop counted at its scan
+       twin's size, because the scan swap after the floorplan widens it
+   * - Macro area
+     - 17,215 um2 (ten 16.72 x 84 um, four 16.72 x 42 um, one
+       16.72 x 21.6 um)
+   * - Core area
+     - cells and macros over 62.4% (63% utilization, less about 0.6% of the
+       core for the tap cells)
+   * - Width
+     - square root of the core area over 1.5, rounded to 0.054 um
+   * - Height
+     - core area over the width, rounded to 2.16 um, a multiple of the row
+       height and of the M4 track pitch, so that the macro pins land on
+       tracks
+   * - Die
+     - the core with a margin of 2.16 um on every side
+
+The estimate of 82,000 cells at 0.13 um2 a cell (10,600 um2) gave a core of
+about 172 x 258 um. The first synthesis averaged 0.31 um2 a cell, and its
+floorplan came out at 192.0 x 287.3 um, aspect 1.50, with 63.0% utilization
+at the floorplan and 64.1% after placement
+(``runs/01_first_synthesis.rst``, ``runs/02_first_placement.rst``). The
+lengths below are taken at that outline.
+
+Macros
+~~~~~~
+
+The macros stand in pairs whose pin edges face a shared channel of 14.85 um.
+The west macro of a pair is mirrored (``MY``) so that its pins look east,
+and the east macro stays ``R0`` with its pins on its west edge. Pairs abut
+back to back. Rows keep 0.27 um from a macro, so a channel keeps 14.31 um of
+rows, enough for tap cells, and holds the read registers and the SRAM clock
+buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+   * - ``ref0``, ``ref1``, ``basis4`` to ``basis7`` (R0, R1, B4 to B7)
+     - north row, flush with the north and west core edges, 144.87 um long
+   * - ``basis0`` to ``basis3`` (B0 to B3)
+     - south row, flush with the south edge, starting 14.58 um from the
+       west edge, 96.58 um long
+   * - ``gram``, ``factor`` (G, F)
+     - middle band, 25.92 um from the west edge, 10.8 um below the north row
+   * - ``obs0``, ``obs1`` (O0, O1)
+     - middle band, 25.92 um from the east edge, 10.8 um above the south row
+   * - ``ucode`` (UC)
+     - under B7 and in line with it, 0.432 um below the north row, ``R0``
+
+The middle band between the rows is 119.3 um tall and holds the MAC array,
+the basis unit, the interpolator, the sequencer and the solve unit. The
+25.92 um of rows west of G and F take the reference input, the coefficient
+output and the solve unit. The 25.92 um east of O0 and O1 take the deskew and
+the lane receivers, whose strip widens to 47.2 um east of the north row. The
+14.58 um west of B0 hold the ``core_clk`` root buffers, and after the 0.27 um
+keep-out this is one row piece of more than 14 um, so it gets its taps.
+
+The microcode store hangs under B7, so that it closes no channel and leaves
+no short rows beside it. The gap of 0.432 um (nine M4 tracks, too low for a
+row) keeps the router's way into B7's lowest pin clear of the store's
+obstruction. With the store flush under B7, that pin was left with a spacing
+violation.
+
+A row piece narrower than 14 um beside a macro gets no tap cells, so the
+script blocks it. The script finds every macro by its master and its
+wrapper's instance name, places it at coordinates derived from the core
+outline, and stops when a macro lies outside the core or overlaps another.
+
+Pins
+~~~~
+
+Pins sit only on edge spans that face cell rows, evenly spread over each
+span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+   * - West (172)
+     - ``ref_data``, ``ref_valid``, ``coef_ready``, ``coef_valid``,
+       ``coef_addr``, ``coef_data``, in that order from the north
+     - M4
+     - the middle band
+   * - East (276)
+     - for each lane ``laneN_data[63:32]``, ``laneN_clk``, ``laneN_rst_n``,
+       ``laneN_data[31:0]``, ``laneN_header``, ``laneN_valid``, lane 0
+       northmost
+     - M4
+     - the whole edge
+   * - North (118)
+     - ``release_pulse``, ``scan_en``, ``scan_in``, ``scan_out``, ``pclk``,
+       ``presetn`` and the APB signals, in that order from the west
+     - M5
+     - from 1.08 um east of the north row to 1.08 um short of the east
+       core edge
+   * - South (2)
+     - ``core_clk``, ``core_rst_n``
+     - M5
+     - the 14.58 um root strip at the south-west corner
+
+The sketch shows the floorplan of ``runs/02_first_placement.rst`` at about
+3 um a column and 14 um a line, with the pin groups of the table beside
+their edges. T is the ``core_clk`` tap, which the trunk reaches on M7
+(``:``) and M6 (``.``).
+
+.. code-block:: text
+
+                                                               north pins
+           +----------------------------------------------------------------+
+           |+----+     +---++----+     +---++----+     +---+                |
+           ||    |     |   ||    |     |   ||    |     |   |                |
+           || R0 | ch  | R1|| B4 | ch  | B5|| B6 | ch  | B7|                | lane 0
+           ||    |     |   ||    |     |   ||    |     |   |                |
+           ||    |     |   ||    |     |   ||    |     |   |                |
+           |+----+     +---++----+     +---++----+     +---+                |
+           |                                           |UC |                |
+  ref_data |         +---+     +----+                  +---+                | lane 1
+           |         | G | ch  | F  |                                       |
+           |         +---+     +----+                                       |
+           |  :.............................T      +----+     +---+         |
+           |  :                                    | O0 | ch  | O1|         |
+      coef |  :                                    +----+     +---+         | lane 2
+           |  :                                                             |
+           |  :  +---+     +----++----+    +----+                           |
+           |  :  |   |     |    ||    |    |    |                           |
+           |  :  | B0| ch  | B1 || B2 | ch | B3 |                           |
+           |  :  |   |     |    ||    |    |    |                           | lane 3
+           |  :  |   |     |    ||    |    |    |                           |
+           |  :  +---+     +----++----+    +----+                           |
+           +----------------------------------------------------------------+
+            core_clk, core_rst_n
+
+You can check a placed layout against these rules (utilization, keep-outs,
+pin sides, macro orientation, scan chains and routing layers) with
+``make check-floorplan``.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the south-west corner, far from its heaviest loads,
+the MAC lanes between the basis rows and the elastic-buffer read sides at
+the east edge. It must reach every register within 380 ps at 60 ps of skew.
+It therefore runs as a fixed trunk to a tap in the middle of its registers,
+and a balanced tree grows from the tap.
+
+Trunk
+~~~~~
+
+The tap lies at the middle of the box around every ``core_clk`` register
+pin, those behind the clock gates included, and is found again at each run.
+The trunk runs north up the root strip to the tap's height on M7, then east
+along the middle band to the tap on M6, because M7 runs only vertically and
+M6 only horizontally. It is driven by ``BUFx24`` SLVT buffers at the pin, at
+the bend, at the tap and at least every 150 um in between, which is three
+buffers at the outline above. M6 and M7 carry 150 um with about 30 ps of
+wire delay at SS, and more buffers would only add their own delay.
+
+The trunk's wires have the layers' own single width and double spacing, so
+that no neighbour couples into them. M7 allows only widths of 0.032, 0.16
+and 0.288 um and up, so a doubled width is not used. The router puts every
+clock net that reaches no register or macro pin, the trunk and the upper
+levels of each tree, on M6 and M7, and the leaf nets keep the signal
+layers. The trunk is kept as built.
+
+Tree
+~~~~
+
+Below the tap the tree builder makes a balanced tree from SLVT buffers
+(``BUFx4f`` to ``BUFx24``) with a skew target of 45 ps, which keeps 15 ps of
+the 60 ps target in reserve. With LVT buffers ``core_clk`` took about 390 ps at SS,
+over its 380 ps target. The flow then evens out the built trees by the
+timer, aiming at 30 ps of skew.
+
+The SRAM clock pins are taken off the clock before the tree is built,
+because the builder would give the macros a tree of their own, clocked well
+ahead of the registers around them. Afterwards each macro gets a
+``BUFx16f`` SLVT buffer beside its clock pin, driven from the nearest leaf
+net behind the same clock gate, or from one of the three levels above it,
+whichever clocks the macro nearest the mean arrival at the registers. The
+``gram`` and ``factor`` macros are behind the solve unit's gate, and the
+others are on the ungated clock. The clock pins of the north row lie at the
+top edge of the macros, far from any leaf, where the wire costs about a
+buffer level.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's ``ICGx1`` behind ``dpd_clock_gate``, driven
+directly by ``core_clk``, with ``scan_en`` on its test enable. The tree
+builder balances the gated branches against the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enabled
+     - Count at ``LANES`` = 6
+   * - ``u_gate`` of each MAC lane
+     - while a product is on its way through the lane, and during reset
+     - 6
+   * - ``u_acc0_gate``, ``u_acc1_gate`` of each MAC lane
+     - in the cycle in which that accumulator loads
+     - 12
+   * - ``u_basis.u_basis_gate``
+     - while the basis unit is busy, and during reset
+     - 1
+   * - ``u_basis.u_fdelay.u_gate``
+     - while the interpolator runs or drains, and during reset
+     - 1
+   * - ``u_solve.u_clock_gate``
+     - while an iteration, a store, a coefficient access or a reset needs it
+     - 1
+   * - ``u_capture.u_gate``
+     - while a capture window is open
+     - 1
+
+Lane and APB clocks
+~~~~~~~~~~~~~~~~~~~
+
+Each lane clock enters in the middle of its lane's pins on the east edge and
+clocks only that lane's receiver and the write side of its buffer.
+``pclk`` enters at the north edge beside the APB pins and clocks the APB
+bridge. The tree builder makes a small tree for each from its pin, with the
+same buffers and targets.
+
+Targets
+~~~~~~~
+
+Every clock must reach its registers within 380 ps of insertion and 60 ps
+of skew at SS and at FF, in both modes. The flow reports both figures after
+clock-tree synthesis and in its final report, with the 5% derate divided
+out. You can measure them on the final layout with ``make clock-report``.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only the power grid. Cell pins and
+the rails take M1, and the router uses M2 to M7. Static IR drop may be at most
+2% of the supply on each rail (12.6 mV at 0.63 V), with 3 mW drawn in each
+``fakeram_256x128`` and 2 mW in each other macro (40 mW in the 15 macros).
+The cells draw what the testbench's sustained workload gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, also over the macros
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical mesh, the block's supply pins
+     - 1.6
+     - 21.6
+
+The M5 straps run on over the SRAMs and reach their M4 supply pins by vias.
+A halo around the macros would cut the rails short of the rows, which
+already keep 0.27 um from the macros, and leave their last pieces without a
+via. The M8 mesh joins the M5 straps through stacked vias in M6 and M7. The
+vias from M5 to M8 have a cut pitch of 0.11 um and those from M8 to M9 of
+0.114 um, because the default via arrays there break the cut spacing of the
+rule deck.
+
+Test
+----
+
+After the floorplan every plain flip-flop is replaced by its scan twin
+(``SDFH`` or ``SDFL``), whose scan enable is on ``scan_en``. Only the
+flip-flops of the reset synchronizers, which have an asynchronous reset,
+stay out of the chains. In the ``shift`` mode ``scan_en`` is 1, every clock
+pin runs at 100 MHz, and every clock gate is open through its test enable.
+In the ``func`` mode ``scan_en`` is 0. ``scan_en`` enters at the north edge,
+and the placement's repair buffers it into a tree for its load of every scan
+flop and clock gate.
+
+The sixteen chains are split by clock domain, and no chain mixes clocks.
+Every domain gets one chain, and each further chain goes to the domain whose
+chains are longest. The flow stops if the split differs from the table,
+which the constraints assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - 0 to 10
+     - ``core_clk``
+   * - 11 to 14
+     - ``lane0_clk`` to ``lane3_clk``
+   * - 15
+     - ``pclk``
+
+The chains are stitched by location after global placement. Each domain's
+flops are cut by position into one strip for each chain, and a chain runs
+south down the west half of its strip and back north up the east half, so
+that both of its ends lie near the scan pins at the north. Each scan port
+has its own buffer beside its pin. No chain ends on a synchronizer flop. The
+nearest earlier flop outside a synchronizer is moved to the end instead,
+because a synchronizer's first stage can go metastable in the ``func`` mode
+and would then drive ``scan_out``.
+
+The scan flops have only an inverted output (``QN``), so the data inverts at
+each flop, and a chain of N flops delivers ``scan_in`` at ``scan_out``
+inverted N times. You can flush every chain of a netlist in simulation with
+``make scan-flush``.
+
+Layout results
+--------------
+
+The flow at commit 0f09f6d (``make flow-ci``) gave the figures below. They
+come from the router's own extraction and timer, not from sign-off, and
+they rest on the typical SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - Worst setup slack at SS
+     - +20.5 ps
+     - 0 or more
+   * - Worst hold slack at FF
+     - +14.2 ps
+     - 0 or more
+   * - Router DRC violations
+     - 0
+     - 0
+   * - ``core_clk`` insertion and skew at SS
+     - 321 ps, 48 ps
+     - 380 ps, 60 ps
+   * - ``core_clk`` insertion and skew at FF
+     - 215 ps, 27 ps
+     - 380 ps, 60 ps
+   * - SLVT share of the logic cells
+     - 4.4%
+     - 32% at most
 
 Unit sections
 -------------

@@ -100,34 +100,33 @@ Crossings
    * - ``req_toggle``
      - ``pclk`` to ``core_clk``
      - three-stage ``dpd_sync``
-     - 600 ps
+     - 1,000 ps
    * - ``req_addr``, ``req_write``, ``req_wdata``
      - ``pclk`` to ``core_clk``
      - held, loaded on the accepted toggle
-     - 1,300 ps
+     - 1,000 ps
    * - APB reset status (``pclk`` synchronizer output)
      - ``pclk`` to ``core_clk``
      - three-stage ``dpd_sync``
-     - 600 ps
+     - 1,000 ps
    * - ``ack_toggle``, ``irq_level``, core reset status
      - ``core_clk`` to ``pclk``
      - two-stage ``dpd_sync`` each
-     - 5,000 ps
+     - 1,000 ps
    * - ``ack_rdata``, ``ack_err``
      - ``core_clk`` to ``pclk``
      - held, loaded on the answer
-     - 5,000 ps
+     - 1,000 ps
 
 The held request is launched at the ``pclk`` edge that inverts the toggle.
 The register block loads it at the fourth ``core_clk`` edge after the one
 at which the first synchronizer stage caught the toggle, which is at least
-three core periods (2,034 ps) after the launch. A bound of 1,300 ps leaves
-more than a core period for setup, uncertainty and a catch that happens
-within the toggle's own 600 ps. The held answer is launched with
-``ack_toggle`` and loaded two ``pclk`` edges after the edge that caught the
-toggle, at least 20 ns after the launch, so 5,000 ps is ample. Each
-single-bit crossing into ``core_clk`` gets the Gray-bus bound, and those
-into ``pclk`` half a ``pclk`` period.
+three core periods (2,034 ps) after the launch. The held answer is
+launched with ``ack_toggle`` and loaded two ``pclk`` edges after the edge
+that caught the toggle, at least 20 ns after the launch. One bound of
+1,000 ps in each direction covers every APB crossing: it leaves more than
+a core period before the held request is loaded, and keeps each toggle's
+bits well inside one core cycle of each other.
 
 Resets
 ------
