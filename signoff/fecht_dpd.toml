@@ -55,6 +55,31 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Scan ports, each at 40% of its chain's clock period in func mode
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]"]
+modes = ["func"]
+input_ns = [0.0, 0.2712]
+output_ns = [0.0, 0.2712]
+
+[[timing.port]]
+name = ["scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]"]
+modes = ["func"]
+input_ns = [0.0, 1.085]
+output_ns = [0.0, 1.085]
+
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
