@@ -110,8 +110,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # Crossings between lanes and core
 # Only the Gray pointers, the buffer words and the reset and alignment flags
-# cross here. The words are read two lane cycles after they settle, so they
-# take the Gray pointers' 600 ps bound. The hold check is cut because the
+# cross here. A word is read at least three core cycles (2.03 ns) after it is
+# written, once its pointer has passed the synchronizer, so it takes the Gray
+# pointers' 600 ps bound. The hold check is cut because the
 # synchronizers own it.
 foreach clock $lane_clocks {
   set_max_delay 600 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks core_clk]
@@ -122,9 +123,9 @@ foreach clock $lane_clocks {
 
 # Crossings between APB and core
 # Requests, acknowledges and their held address and data cross here. The core
-# samples held data two core cycles (1356 ps) after its three-stage
-# synchronizer first sees the toggle, and pclk one 10 ns cycle later, so a
-# 1000 ps bound in both directions leaves over 300 ps. The hold check is cut
+# loads held data at least three core cycles (2035 ps) after the toggle is
+# launched, and pclk loads the held answer at least 20 ns after it, so a
+# 1000 ps bound in both directions leaves over a core cycle. The hold check is cut
 # because the synchronizers own it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]

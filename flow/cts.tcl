@@ -113,7 +113,7 @@ foreach point $points {
   $buffer setLocation [lindex $point 0] [lindex $point 1]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
-  set source [odb::dbNet_create $block "core_clk_trunk_$index"]
+  set source [odb::dbNet_create $block "core_clk_trunk_net_$index"]
   $source setSigType CLOCK
   [$buffer findITerm Y] connect $source
   lappend trunk_nets [$source getName]

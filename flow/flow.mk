@@ -9,6 +9,7 @@ PLACED_LAYOUT = $(FLOW_BUILD)/place/fecht_dpd.def
 FINAL_LAYOUT = $(FLOW_BUILD)/final/fecht_dpd.def
 FINAL_GDS = $(FLOW_BUILD)/final/fecht_dpd.gds
 FINAL_NETLIST = $(FLOW_BUILD)/final/fecht_dpd.v
+ROUTED_NETLIST = $(FINAL_NETLIST)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # Cells and libraries
