@@ -28,8 +28,9 @@ entry in ``signoff/pending`` or in the run record that says so.
        42 um pairs (observation, Gram and factor) stand in the middle band.
        Macros are flush with the core edges, pins sit only on edge spans that
        face rows, and the clock root has a 14 um strip at the south-west.
-     - The placed floorplan and ``scripts/check_floorplan.tcl`` in CI
-       (macro legality, keep-outs, pin sides, orientation).
+     - ``make check-floorplan`` in CI on the floorplan and the placed
+       design (macro legality, keep-outs, pin sides, orientation), and
+       sign-off's placement and macros checks.
    * - 2
      - A Gray-bus bound written in ns in a ps SDC bounds nothing useful, and
        unbounded crossings fail the constrained check.
@@ -37,15 +38,16 @@ entry in ``signoff/pending`` or in the run record that says so.
      - Every Gray bus has ``set_max_delay 600 -ignore_clock_latency`` and
        ``set_false_path -hold``. Every other crossing and asynchronous reset
        input has a bound of the same form. There are no clock groups.
-     - ``signoff run --early`` in both modes in CI, and the Gray-bus report.
+     - ``signoff run --early`` in both modes in CI, the whole sign-off's
+       timing checks, and ``make gray-report``.
    * - 3
      - Choosing ``LANES`` nearest the cell estimate over two to eight lanes
        picks five lanes when six come out a few percent high, and five lanes
        miss the iteration target.
      - high
      - ``LANES`` is chosen from 6 to 8 at the first synthesis.
-     - The per-unit cell count at the first synthesis in ``runs/``, and the
-       workload's ``iteration_cycles`` figure.
+     - ``runs/01_first_synthesis.rst`` (103,223 cells at six lanes), and
+       the workload run's ``iteration_cycles`` (27,789).
    * - 4
      - With both windows over the same cycles, the loop delay pushes the
        correlation peak out of the lag range, and the end samples lack
@@ -54,8 +56,8 @@ entry in ``signoff/pending`` or in the run record that says so.
      - The observation window starts ``BULK_DELAY`` cycles after the
        reference window. Every sum runs only over the samples whose whole
        reference support lies inside the windows.
-     - Workload runs with the loop delay at both ends of the lag range,
-       coefficients compared with the model.
+     - Bench run ``lag``: the loop delay at both ends of the lag range,
+       coefficients compared with the model bit for bit.
    * - 5
      - After a core reset alone, a held APB toggle is taken as a new request
        and repeats a start. An access refused during a core reset is still
@@ -64,8 +66,9 @@ entry in ``signoff/pending`` or in the run record that says so.
      - A receiver's handshake state follows the synchronized request during
        its own or the sender's reset. A request pending across a core reset
        is dropped with ``pslverr``. The core reset lasts at least 40 ns.
-     - The reset run: each reset alone in mid-traffic, in each cycle of an
-       APB transfer, and an access in the first cycle after each reset.
+     - Bench run ``reset`` (from a random start state): each reset alone in
+       mid-traffic, in each cycle of an APB transfer, and an access in the
+       first cycle after each reset.
    * - 6
      - A reset of one side makes a Gray pointer jump several bits, so the far
        side can sample a mixed code and see false words or an overflow.
@@ -73,8 +76,9 @@ entry in ``signoff/pending`` or in the run record that says so.
      - Gray registers step by one. A receiver ignores the pointer during the
        sender's synchronized reset, the sender holds zero until the far side
        has seen its reset end, and a pointer returns to zero by steps.
-     - The reset run, with a core or lane reset in each cycle of a pointer
-       transfer, from a random start state.
+     - Bench runs ``reset`` and ``latency`` (twenty resets with random
+       lane phases), with a core or lane reset in each cycle of a pointer
+       transfer.
    * - 7
      - A CRC error in the capture's last multiblock is reported in the next
        multiblock, after the capture ends, so coefficients from a bad window
@@ -82,8 +86,8 @@ entry in ``signoff/pending`` or in the run record that says so.
      - medium
      - The capture's link status stays open until every lane has checked the
        CRC of the multiblock that holds the last word. Send waits on it.
-     - The lane-fault run, with a CRC error in the last word of the window
-       and no coefficients sent.
+     - Bench run ``lane_faults``: a CRC error in the last word of the
+       window, no coefficients sent.
    * - 8
      - At a three-word lane offset the lane's lagging view of the read
        pointer reports a healthy buffer as full, and a held-off write would
@@ -91,8 +95,9 @@ entry in ``signoff/pending`` or in the run record that says so.
      - medium
      - A lane never holds off a write. Overflow and underflow are judged on
        the read side from a lap bit stored with each word.
-     - The latency run (offsets 0 to 3 words, random phases, twenty resets)
-       and the overflow run with a fast lane clock.
+     - Bench runs ``latency`` (offsets 0 to 3 words, random phases, twenty
+       resets, 30 core cycles every time) and ``overflow`` (a fast lane
+       clock, judged on the read side).
    * - 9
      - Six lags need six consecutive reference samples a cycle, which span
        two SRAM words, so a single broadcast register feeds two lags and the
@@ -100,8 +105,8 @@ entry in ``signoff/pending`` or in the run record that says so.
      - medium
      - A shift register of reference samples in the broadcast stage, loaded
        four at a time and shifted by two a cycle.
-     - The workload's ``iteration_cycles`` under 28,000, with the peak
-       compared with the model.
+     - Bench run ``workload``: ``iteration_cycles`` 27,789, with the peak
+       register compared with the model's correlation peak.
    * - 10
      - A spectral FIR without a tap count, at one complex output a cycle,
        can need 32 multipliers and force fewer lanes.
@@ -114,8 +119,8 @@ entry in ``signoff/pending`` or in the run record that says so.
      - medium
      - East-west on M6 and north-south on M7, single width with double
        spacing.
-     - Router DRC after clock-tree synthesis and the clock-tree script
-       (from the first routed run on).
+     - Router DRC (no violation in ``runs/03_first_route.rst``), the
+       trunk's layers checked in the final DEF, and ``make clock-report``.
    * - 12
      - The locked cell ceiling is twice the estimate, so the size check
        alone would pass a netlist far over the machine's limit.
@@ -131,13 +136,15 @@ entry in ``signoff/pending`` or in the run record that says so.
      - high
      - The update goes to a candidate set, which becomes the present set only
        when the link status closed clean and all 16 coefficients were sent.
-     - The lane-fault run: an iteration with a CRC error, then a clean one
-       whose coefficients equal the model's from the unchanged present set.
+     - Bench run ``link_hold``: an iteration with a CRC error, then a clean
+       one whose coefficients equal the model's from the unchanged present
+       set.
    * - 14
      - A lane reset, alignment loss or underflow while a capture's link
        status is still open leaves the CRC of the last multiblock unchecked,
        and Send waits for ever.
      - high
      - An open link status closes as a link error on any lane fault.
-     - The lane-fault run: each fault inside the open interval, the
-       iteration ending with a link error and nothing sent.
+     - Bench run ``late_fault``: a lane reset, a misaligned multiblock and
+       an underflow, each inside the open interval; each iteration ends
+       with a link error and nothing sent.

@@ -85,3 +85,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, and the APB port has no byte strobes, so the two low address bits select nothing"
