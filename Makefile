@@ -1,0 +1,41 @@
+# Fecht-DPD build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/fecht_dpd.toml
+BUILD := build
+
+.PHONY: all test vectors bench mutants signoff ci clean
+
+all: test
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+include scripts/checks.mk
+
+# Regenerate the committed test vectors from the model
+vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+# Bench, design and lock checks on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Mutants and coverage of the RTL bench
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/mutants
+
+test: bench mutants
+
+# Whole sign-off on the routed design, then the project's own checks
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) checks CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_NETLIST=$(FINAL_NETLIST) \
+	  SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef
+
+# Everything that continuous integration runs
+ci: test flow-ci equiv early check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)/*
