@@ -40,6 +40,12 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Slew and capacitance repair
+# Repair aims 20% inside the Liberty limits. Placement's wire estimates left
+# the scan_en tree's flop pins up to 0.364 ns against 0.32 ns once routed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock trees and timing repair
 # Hold is repaired at the fast corner with 20 ps in hand beyond the
 # uncertainty. The routed layout's extraction took up to 15 ps off what the

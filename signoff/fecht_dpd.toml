@@ -90,3 +90,50 @@ reason = "scan chains are stitched after the first global placement; the RTL tie
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "every register is a 32-bit word at a word-aligned address, and the APB port has no byte strobes, so the two low address bits select nothing"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_bridge.req_toggle", "u_apb.u_regs.ack_toggle", "u_apb.u_regs.irq_level", "u_lane*.aligned", "u_lane*.u_buffer.event_toggle", "u_lane*.u_buffer.read_gray", "u_lane*.u_buffer.write_gray"]
+reason = "Gray pointers that step by one, the APB request and answer toggles, and single-bit levels, each into a dpd_sync of three core_clk or two lane or pclk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage"]
+reason = "an outside pin, asserted asynchronously and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "an outside pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane*_rst_n"]
+to = ["g_lane[*].u_lane_reset_sync.stage"]
+reason = "outside pins, each asserted asynchronously and released through its lane's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_lane_reset_sync.stage", "u_core_reset_sync.stage[2]", "u_pclk_reset_sync.stage[1]"]
+reason = "each domain's synchronized reset, passed to the far side of its crossings as a status level through a dpd_sync there, so that the far side ignores pointers and toggles during the reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_buffer.slot_word"]
+to = ["u_lane*.u_buffer.rd_lap_ok", "u_lane*.u_buffer.rd_word"]
+reason = "elastic-buffer words, read only once the synchronized write pointer shows them written, at least three core cycles after the write"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_bridge.req_write", "u_apb.u_bridge.req_wdata", "u_apb.u_bridge.req_addr"]
+to = ["u_apb.u_regs.cmd_write", "u_apb.u_regs.cmd_wdata", "u_apb.u_regs.cmd_addr"]
+reason = "the APB request held in pclk, loaded by the core when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_regs.ack_err", "u_apb.u_regs.ack_rdata"]
+to = ["u_apb.u_bridge.pslverr", "u_apb.u_bridge.prdata"]
+reason = "the answer held in core_clk, loaded in pclk when the synchronized acknowledge toggle changes"
