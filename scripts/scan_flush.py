@@ -282,6 +282,9 @@ def main():
     netlist = args.out / "netlist_sim.v"
     netlist.write_text(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", args.netlist.read_text()))
     masters = {re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master) for master, _ in instances.values()}
+    # Leave the macros to their own models
+    for path in args.macros:
+        masters -= set(re.findall(r"^module\s+(\w+)", pathlib.Path(path).read_text(), re.M))
     models = cell_models(args.liberty, masters, args.out / "cells")
     bench = args.out / "scan_flush_tb.sv"
     cycles = max(lengths) + 32
