@@ -274,6 +274,34 @@ source $::env(FECHT_FLOW)slack_report.tcl
 
 # Repair setup, and hold at the fast corner
 repair_timing_helper
+
+# Mend the slew that repair's new buffers leave
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Strengthen every driver of scan-enable pins
+# Case analysis holds scan_en in both modes, so repair sees no slew on its
+# nets, and rebuffering left small inverters driving up to 16 scan-enable
+# pins at 0.38 ns of slew at SS against the 0.32 ns limit.
+set strengthened 0
+foreach net [[ord::get_db_block] getNets] {
+  set enables 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    }
+  }
+  if {$enables == 0 || $driver eq ""} continue
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(INV|BUF)x([0-9p]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind size vt]} continue
+  if {[string map {p .} $size] >= 6} continue
+  set stronger [expr {$kind eq "INV" ? "INVx6_ASAP7_75t_$vt" : "BUFx6f_ASAP7_75t_$vt"}]
+  $driver swapMaster [[ord::get_db] findMaster $stronger]
+  incr strengthened
+}
+puts "Scan enable: $strengthened drivers strengthened"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
