@@ -22,12 +22,14 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 # Join the layers
 # The default via arrays on V6 and V8 break the cut spacing of the rule deck,
 # so those stacks get an explicit cut pitch. The M5 to M8 stack is held to
-# four rows, because a stack as tall as the 1.6 um M8 strap leaves M6 pads
-# over the deck's 0.64 um limit on M6's vertical width (M6.W.2).
+# five rows, because a stack as tall as the 1.6 um M8 strap leaves M6 pads
+# over the deck's 0.64 um limit on M6's vertical width (M6.W.2), and four
+# rows give a pad height that is an even multiple of M6's minimum width
+# (M6.W.3).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.11 0.11} -max_rows 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.11 0.11} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the SRAMs' M4 supply pins from the M5 straps
