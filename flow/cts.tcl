@@ -278,28 +278,34 @@ repair_timing_helper
 # Mend the slew that repair's new buffers leave
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# Strengthen every driver of scan-enable pins
+# Strengthen the whole scan-enable tree
 # Case analysis holds scan_en in both modes, so repair sees no slew on its
 # nets, and rebuffering left small inverters driving up to 16 scan-enable
-# pins at 0.38 ns of slew at SS against the 0.32 ns limit.
+# pins at 0.38 ns of slew at SS against the 0.32 ns limit. Every buffer and
+# inverter from the scan_en port to the scan-enable pins gets drive 6 at
+# least, so that stronger leaves do not slow the levels above them.
 set strengthened 0
-foreach net [[ord::get_db_block] getNets] {
-  set enables 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
-      incr enables
+set front [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(INV|BUF)x([0-9p]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind size vt]} continue
+      if {[string map {p .} $size] < 6} {
+        set stronger [expr {$kind eq "INV" ? "INVx6_ASAP7_75t_$vt" : "BUFx6f_ASAP7_75t_$vt"}]
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        incr strengthened
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend next [$output getNet]
+      }
     }
   }
-  if {$enables == 0 || $driver eq ""} continue
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(INV|BUF)x([0-9p]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind size vt]} continue
-  if {[string map {p .} $size] >= 6} continue
-  set stronger [expr {$kind eq "INV" ? "INVx6_ASAP7_75t_$vt" : "BUFx6f_ASAP7_75t_$vt"}]
-  $driver swapMaster [[ord::get_db] findMaster $stronger]
-  incr strengthened
+  set front $next
 }
 puts "Scan enable: $strengthened drivers strengthened"
 detailed_placement

@@ -44,3 +44,21 @@ SRAMs' typical-only views, so they are estimates.
      - 232
      - 0
      - 36,969 cells
+   * - ``04_first_signoff``
+     - 90a8dd3
+     - whole sign-off
+     - +23.8
+     - 0
+     - +13.5
+     - 0 (detailed)
+     - 208 (M6.W.2)
+     - 19,485 cells
+   * - ``05_second_signoff``
+     - bf9e283
+     - whole sign-off
+     - +21.9
+     - 0
+     - +11.5
+     - 0 (detailed)
+     - 382 (M6.W.3)
+     - 19,402 cells
