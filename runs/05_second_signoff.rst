@@ -42,3 +42,8 @@ changes routes with no violation and positive slack in the router's own
 timing (``make flow-ci``). Sign-off's electrical, drop and DRC checks were
 run alone on it, as ``signoff/pending`` and the closing record state. The
 whole sign-off has not been run again on it.
+
+Sign-off's drop check, run alone (``--only drc,ir``) on the layout of the
+flow at commit 93564c8 (five-row stacks, 10.8 um mesh pitch), passed:
+1.42% on VDD. Its DRC and the electrical check of the later scan-enable
+sizing (commit dcf2de5) had not ended when this record was written.
