@@ -45,5 +45,5 @@ whole sign-off has not been run again on it.
 
 Sign-off's drop check, run alone (``--only drc,ir``) on the layout of the
 flow at commit 93564c8 (five-row stacks, 10.8 um mesh pitch), passed:
-1.42% on VDD. Its DRC and the electrical check of the later scan-enable
+1.37% on VDD and 1.42% on VSS. Its DRC and the electrical check of the later scan-enable
 sizing (commit dcf2de5) had not ended when this record was written.
