@@ -522,8 +522,12 @@ Floorplan
 
 The outline is 1.5:1, with the long sides east and west, because those edges
 carry 448 of the 568 signal pins and the two rows of 84 um SRAMs need the
-height. ``flow/floorplan.tcl`` derives the outline from the netlist at each
-run, so the figures below follow the netlist.
+height. The outline was derived once, from the netlist of the RTL freeze
+(commit 239a6ba), by the rules below, and is frozen from there on:
+``flow/floorplan.tcl`` writes the figures of the last table row, whatever
+the netlist, so that a late RTL fix cannot move the block's edges or pins.
+The floorplan check (``make check-floorplan``) fails when a layout's die or
+core differs from them.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +551,10 @@ run, so the figures below follow the netlist.
        tracks
    * - Die
      - the core with a margin of 2.16 um on every side
+   * - Frozen outline
+     - cells 17,912 um2 and macros 17,215 um2 give a core of 56,293 um2,
+       hence a core of 193.698 x 291.600 um at (2.16, 2.16) and a die of
+       198.018 x 295.920 um (58,596 um2)
 
 The estimate of 82,000 cells at 0.13 um2 a cell (10,600 um2) gave a core of
 about 172 x 258 um. The first synthesis averaged 0.31 um2 a cell, and its

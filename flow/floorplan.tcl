@@ -12,8 +12,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sum cell and macro area, flops at their scan twin's size
-# The scan swap after the floorplan widens every plain flop, so the outline
-# is sized for the swapped netlist.
+# The scan swap after the floorplan widens every plain flop.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,21 +28,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 63% utilization at 1.5:1, long sides east and west
-# Taps take about 0.6% of the core, so cells and macros get the rest of the
-# 63%. Heights are whole multiples of 2.16 um, which is both a multiple of
-# the row height and of the M4 track pitch, so macro pins land on tracks.
-set utilization 0.63
-set tap_share 0.006
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-set width [expr {0.054 * round(sqrt($core_area / 1.5) / 0.054)}]
-set height [expr {2.16 * round($core_area / $width / 2.16)}]
+# Use the outline frozen at the RTL freeze
+# The plan derives it once from the frozen netlist (63% utilization at 1.5:1,
+# heights on the 2.16 um grid), so that a later RTL fix cannot move the
+# block's edges or pins. The utilization of this netlist is only reported.
 set margin 2.16
+set width 193.698
+set height 291.600
 set x0 $margin
 set y0 $margin
 set x1 [expr {$x0 + $width}]
 set y1 [expr {$y0 + $height}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% utilization before taps" \
+  $cell_area $macro_area $width $height $utilization]
 initialize_floorplan -die_area [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
   -core_area [list $x0 $y0 $x1 $y1] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)

@@ -32,6 +32,18 @@ set height [um [$core dy]]
 set aspect [expr {$height / $width}]
 result outline [expr {abs($aspect - 1.5) <= 0.03}] [format "core %.2f x %.2f um, aspect %.3f (1.5 wanted)" $width $height $aspect]
 
+# Frozen outline
+# The plan's figures at the RTL freeze, in database units.
+set frozen_die [list 0 0 [expr {round(198.018 * $dbu)}] [expr {round(295.920 * $dbu)}]]
+set frozen_core [list [expr {round(2.16 * $dbu)}] [expr {round(2.16 * $dbu)}] \
+  [expr {round(195.858 * $dbu)}] [expr {round(293.760 * $dbu)}]]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result "frozen die" [expr {$die_box eq $frozen_die}] \
+  "die [lmap value $die_box {um $value}] um, frozen [lmap value $frozen_die {um $value}] um"
+result "frozen core" [expr {$core_box eq $frozen_core}] \
+  "core [lmap value $core_box {um $value}] um, frozen [lmap value $frozen_core {um $value}] um"
+
 # Sort the instances
 set macros {}
 set cells {}
