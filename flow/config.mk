@@ -36,6 +36,7 @@ export PDN_TCL = $(FECHT_FLOW)pdn.tcl
 # The chains are stitched by location once the cells have their first
 # places.
 export POST_GLOBAL_PLACE_TCL = $(FECHT_FLOW)scan_stitch.tcl
+export POST_RESIZE_TCL = $(FECHT_FLOW)place_repair.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
