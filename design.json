@@ -115,7 +115,8 @@
       "+test=lag",
       "+test=overflow",
       "+test=link_hold",
-      "+test=late_fault"
+      "+test=late_fault",
+      "+test=apb_replay"
     ]
   },
   "spec": "doc/plan.rst",
