@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include tb/latency.mk
 
 # Regenerate the committed test vectors from the model
 vectors:
