@@ -32,6 +32,9 @@ FLOW_AFTER_SYNTH = $(FLOW_MAKE) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS
 # One script in the router
 PNR_RUN = $(LAYPNR) -no_splash -no_init -threads $(FLOW_THREADS) -exit
 
+# One script in the router beside other runs, as for the hand-off views
+PNR_VIEW_RUN = $(LAYPNR) -no_splash -no_init -threads $(TOOL_THREADS) -exit
+
 # Equivalence and simulation
 EQUIV_RUN = $(EQCHECK) --config
 SIMULATE = $(POPPY) sim
