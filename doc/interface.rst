@@ -157,13 +157,47 @@ the top with its default (6) set in the RTL. No port width depends on it.
 Reset
 ~~~~~
 
-The five resets are independent. The plan gives what each clears and its
-minimum length (40 ns for ``core_rst_n`` and ``presetn``, 12 lane cycles for
-``laneN_rst_n``). While a domain is in reset its ports take no transfer:
-lane words are dropped, ``ref_valid`` and ``release_pulse`` are ignored,
-``coef_valid`` is low from the first ``core_clk`` edge of the reset on, and
-``irq`` is low. At power-up every reset must be asserted together, with all
-clocks running, for at least its minimum length.
+The five resets are independent. The plan gives each reset's minimum length
+and the edges of its domain's clock at which it takes effect and ends,
+counted from the first edge after the input changes (edge 1). Up to that
+edge the domain runs on, so its ports still transfer in edges 1 and 2 after
+an input falls. At power-up every reset must be asserted together, with all
+clocks running, for at least its minimum length, and the outputs are
+undefined until each reset has taken effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edges 1 and 2 after the reset input falls
+     - From the edge at which the reset takes effect
+     - After the reset input rises
+   * - ``coef_valid``, ``coef_addr``, ``coef_data`` (``core_rst_n``)
+     - unchanged behaviour. A coefficient taken at these edges counts as
+       sent, although the reset then clears the present set.
+     - ``coef_valid`` is low, and ``coef_addr`` and ``coef_data`` are
+       undefined
+     - ``coef_valid`` stays low until an iteration sends
+   * - ``ref_valid``, ``release_pulse`` (``core_rst_n``)
+     - taken as usual
+     - ignored
+     - taken from the first edge out of reset
+   * - ``laneN_data``, ``laneN_header``, ``laneN_valid``
+       (``laneN_rst_n``)
+     - a block sampled at edge 1 is written. A block sampled at edge 2 is
+       dropped, because its write would fall on the edge at which the reset
+       takes effect.
+     - dropped
+     - blocks count toward lock from the first edge out of reset
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq`` (``presetn``)
+     - the bridge still ends an access, and opens a transfer whose setup
+       phase it samples at these edges. The core carries it out and its
+       answer is discarded.
+     - low
+     - the bridge opens no transfer before the first edge out of reset. A
+       transfer whose setup phase is sampled earlier is opened at that edge,
+       with one more wait state for each edge between its setup phase and
+       that edge.
 
 Coefficient port
 ~~~~~~~~~~~~~~~~
@@ -234,19 +268,21 @@ An access fails in these cases:
 * the address is not in the map,
 * it is refused while busy (see the register map) and an iteration runs
   (``STATUS.BUSY`` is high),
-* the core is in reset when the transfer starts (it ends at once with
-  ``pslverr``),
+* the core is seen in reset when the transfer starts. A transfer whose
+  setup phase is sampled at the fourth ``pclk`` edge after ``core_rst_n``
+  falls, or later while the reset lasts, ends at once with ``pslverr``,
 * the core enters reset while the access is waiting for its answer. The
   access then ends with ``pslverr`` as soon as the reset is seen in
   ``pclk`` and is never executed later. If the core had already executed it
   before the reset, the reset clears its effect, except that a microcode
   word may have been written.
 
-After a core reset ends, the first access that starts more than four
-``pclk`` cycles after ``core_rst_n`` rises is served normally. One started
-sooner may still fail with ``pslverr``. After an APB reset, a transfer that
-starts in the first two ``pclk`` cycles after ``presetn`` rises is served
-with one more wait state.
+After a core reset ends, an access whose setup phase is sampled at the fourth
+``pclk`` edge after ``core_rst_n`` rises, or later, is served normally. One
+sampled sooner may still fail with ``pslverr``. An access that the core
+answers before its reset takes effect can still end normally, and the reset
+then clears its effect. ``irq`` is low from the
+fourth ``pclk`` edge after ``core_rst_n`` falls.
 
 A read of a reserved bit returns 0, and a write to it is ignored. A write
 to a read-only register is ignored and ends without error.

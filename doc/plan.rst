@@ -44,12 +44,60 @@ every clock. In the ``func`` mode every clock runs at its own frequency and
 and ``scan_en`` is 1.
 
 Each domain has an active-low reset input (``core_rst_n``, ``lane0_rst_n`` to
-``lane3_rst_n``, ``presetn``). It is asserted asynchronously and released
-through a reset synchronizer of that domain (``dpd_reset_sync``, two stages in
-a lane clock and in ``pclk``, three in ``core_clk``). Every other register
-uses a synchronous reset from the synchronizer's output, or none in a
-datapath, so that every register outside the reset synchronizers can be a
-scan flop.
+``lane3_rst_n``, ``presetn``). It clears the ``stage`` flops of that domain's
+reset synchronizer (``dpd_reset_sync``: two in a lane clock and in ``pclk``,
+three in ``core_clk``) asynchronously, and they refill with ones on clock
+edges. Two plain flops (``retime``) follow them and give the domain's
+synchronized reset, so that it asserts and releases at a clock edge and every
+register of the domain sees it at the same edge. Every other register uses a
+synchronous reset from the synchronizer's output, or none in a datapath. The
+asynchronous path of a reset input ends at the clear pins of its ``stage``
+flops and, through the last stage's clear-to-output arc, at the D pin of
+``retime[0]``. That flop can therefore go metastable at an assertion, and
+``retime[1]`` gives it a cycle to settle. Only the ``stage`` flops have an
+asynchronous clear, so every other register can be a scan flop.
+
+Reset timing
+~~~~~~~~~~~~
+
+Number the edges of a domain's clock from the first one after its reset input
+changes at the synchronizer (edge 1), which is at most 1 ns after the pin.
+Where the input changes within a setup or recovery time of edge 1, each edge
+below can be one later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Synchronized reset low after edge
+     - Reset values from edge
+     - Synchronized reset high after edge
+     - First edge out of reset
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 2
+     - 3
+     - 5
+     - 6
+   * - ``presetn``
+     - ``pclk``
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``laneN_rst_n``
+     - ``laneN_clk``
+     - 2
+     - 3
+     - 4
+     - 5
+
+Up to the edge at which its reset takes effect, a domain runs on as if the
+input were still high: its state advances and its ports transfer. What each
+port does in those edges is given in :doc:`interface`. At power-up the
+``retime`` flops hold no known value, so a domain's registers and outputs are
+undefined until its reset takes effect.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -65,28 +113,78 @@ Reset of one domain alone
      - sequencer, capture, deskew read sides, solve, coefficient port, core
        side of the register block; the present coefficients return to zero
      - APB accesses to core state end at once with ``pslverr``, and a request
-       that is pending when the reset starts is dropped with ``pslverr``.
+       that is pending when the reset is seen is dropped with ``pslverr``.
        Each lane holds its write pointer at zero until the core has left
        reset. ``coef_valid`` is low.
-     - 40 ns (four ``pclk`` cycles)
+     - 45 ns
    * - ``laneN_rst_n``
      - header lock, descrambler, multiblock alignment, CRC, write side of
        that lane's elastic buffer
      - The deskew ignores the lane's write pointer, drops out of ``run`` and
        waits for all lanes to align and a new release. An open capture link
        status closes as a link error.
-     - 12 lane cycles (32.6 ns)
+     - 3 lane cycles (8.1 ns)
    * - ``presetn``
      - APB bridge and its request and acknowledge toggles
      - The core finishes or drops an access already accepted, and ignores
        the APB request toggle while the APB reset is seen.
-     - 40 ns (four ``pclk`` cycles)
+     - 20 ns (two ``pclk`` cycles)
 
-Every minimum length covers the slowest clock that must see the reset through
-its synchronizer, with one cycle of margin, and the longest handshake that
-it must clear. No port accepts a transfer while the logic behind it is in
-reset: ``pready`` answers with ``pslverr`` for core state, lane words are not
-written, ``ref_valid`` is ignored and ``coef_valid`` is held low.
+No port accepts a transfer while the logic behind it is in reset: ``pready``
+answers with ``pslverr`` for core state, lane words are not written,
+``ref_valid`` is ignored and ``coef_valid`` is held low.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset input held low for a time L at the synchronizer keeps the domain's
+synchronized reset low at no fewer than floor(L / T) + N - 1 edges of its
+clock, with T the clock period and N the number of ``stage`` flops. That is
+one edge fewer than an asynchronous assertion would give, because the
+assertion is now sampled. Each minimum length below is the internal reset that
+the domain's handshakes need, with one cycle of the slowest clock that must
+see the reset as margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What sets the length
+     - Internal reset needed
+     - Minimum length
+   * - ``core_rst_n``
+     - The APB bridge catches the core's synchronized reset at a ``pclk``
+       edge at most 11 ns after it falls (the 1 ns bound, and one edge that
+       may miss), drops ``core_up`` at the next edge and returns
+       ``req_toggle`` to zero at the one after, 31 ns after the fall. The
+       core must still be in reset when that change has crossed (1 ns), passed
+       its three-stage synchronizer (four core cycles) and been followed by
+       ``req_seen`` (one more), or the held request would run again. The
+       lanes need less: the read pointer returns to zero seven core cycles
+       after the fall and must pass their two-stage synchronizers before they
+       see the core running again (10.8 ns).
+     - low for 35.4 ns
+     - 45 ns: the 35.4 ns and a ``pclk`` cycle, less the core cycle by which
+       the synchronized reset outlasts the input
+   * - ``presetn``
+     - The core returns ``ack_toggle`` to zero once it sees the APB reset,
+       within 1 ns and five core cycles (4.4 ns) of its fall. The change
+       reaches the bridge before the next ``pclk`` edge, and ``ack_seen``
+       has followed it two edges later. The bridge must not open an access
+       before then, or it would take the change for an answer. A command that
+       the core accepted just before it saw the reset finishes within ten
+       core cycles, inside the same two edges.
+     - low at 2 ``pclk`` edges
+     - 20 ns, which gives three edges
+   * - ``laneN_rst_n``
+     - The write pointer and the event toggles return to zero two lane cycles
+       after the lane's synchronized reset falls. ``far_reset`` must still be
+       high in ``core_clk`` until that change has crossed (600 ps) and passed
+       the three-stage synchronizer (up to three core cycles after its first
+       capture), which is 8.9 core cycles after the fall. ``far_reset`` falls
+       no sooner than three core cycles after the synchronized reset rises.
+     - low at 3 lane edges
+     - 3 lane cycles, which give four edges
 
 Data formats
 ------------
@@ -461,8 +559,9 @@ launch to the read that it protects.
    * - Lane to core and core to lane, flags
      - lane ``rst_n``, ``aligned``, ``event_toggle``, core ``rst_n``
      - 600 ps
-     - the guarded pointer moves a lane period (2,713 ps) or six core
-       periods (4,069 ps) later
+     - the guarded pointer moves a lane period (2,713 ps, after ``aligned``
+       falls), two lane periods (5,425 ps, after a lane reset) or seven core
+       periods (4,747 ps, after a core reset) later
    * - ``pclk`` to ``core_clk``
      - ``req_toggle``, held request, APB reset status
      - 1,000 ps
@@ -473,8 +572,8 @@ launch to the read that it protects.
      - two ``pclk`` periods (20 ns)
    * - Reset inputs
      - ``core_rst_n``, ``laneN_rst_n``, ``presetn``
-     - 1,000 ps from the port
-     - the shortest reset (32.6 ns)
+     - 1,000 ps from the port to the ``stage`` clear pins and ``retime[0]``
+     - the shortest reset (8.1 ns)
 
 The read pointer can step in consecutive core cycles while the deskew
 rewinds it. Because every bit of a Gray bus arrives between 0 and 600 ps
@@ -489,11 +588,13 @@ steps past it. The pointer needs three ``core_clk`` edges to reach
 write.
 
 A flag must reach the far side before the pointer that it guards. A lane
-sends its reset and ``aligned`` at once and moves its write pointer no
-earlier than one lane cycle later. The core sends its reset at once and
-clears its read pointer six core cycles (4,069 ps) later, which is more than
-a lane cycle and the 600 ps bound together, so the lane sees the core in
-reset before the pointer moves. The release window and the lane-fault
+sends ``aligned`` at once and moves its write pointer no earlier than one lane
+cycle later. Its synchronized reset leaves a register at a lane edge, and the
+write pointer returns to zero two lane edges later. The core's synchronized
+reset leaves a register at a core edge, and the read pointer returns to zero
+seven core edges (4,747 ps) later, which is more than a lane cycle and the
+600 ps bound together, so the lane sees the core in reset before the pointer
+moves. The release window and the lane-fault
 timings in the lane receiver's section count the same 600 ps.
 
 The APB bridge launches the held request at the ``pclk`` edge that inverts
@@ -503,7 +604,9 @@ which is at least three core periods after the launch. A bound of 1,000 ps
 leaves 1,035 ps. The held answer is loaded two ``pclk`` edges after the
 edge that caught ``ack_toggle``, at least 20 ns after its launch. A reset
 input's bound keeps every synchronizer's view of the assertion within 1 ns,
-far inside the shortest reset (12 lane cycles).
+far inside the shortest reset (three lane cycles). Its only endpoints are the
+clear pins of the ``stage`` flops and, through the last stage, the D pin of
+``retime[0]``.
 
 You can print every Gray bus's largest delay and bit spread at SS and FF on a
 layout with ``make gray-report``.
@@ -827,8 +930,9 @@ Test
 
 After the floorplan every plain flip-flop is replaced by its scan twin
 (``SDFH`` or ``SDFL``), whose scan enable is on ``scan_en``. Only the
-flip-flops of the reset synchronizers, which have an asynchronous reset,
-stay out of the chains. In the ``shift`` mode ``scan_en`` is 1, every clock
+``stage`` flip-flops of the reset synchronizers, which have an asynchronous
+clear, stay out of the chains. The ``retime`` flops behind them are plain
+flops and are scanned. In the ``shift`` mode ``scan_en`` is 1, every clock
 pin runs at 100 MHz, and every clock gate is open through its test enable.
 In the ``func`` mode ``scan_en`` is 0. ``scan_en`` enters at the north edge,
 and the placement's repair buffers it into a tree for its load of every scan

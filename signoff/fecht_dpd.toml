@@ -117,7 +117,7 @@ reason = "outside pins, each asserted asynchronously and released through its la
 
 [[crossing]]
 scheme = "reset"
-from = ["g_lane[*].u_lane_reset_sync.stage", "u_core_reset_sync.stage[2]", "u_pclk_reset_sync.stage[1]"]
+from = ["g_lane[*].u_lane_reset_sync.retime[1]", "u_core_reset_sync.retime[1]", "u_pclk_reset_sync.retime[1]"]
 reason = "each domain's synchronized reset, passed to the far side of its crossings as a status level through a dpd_sync there, so that the far side ignores pointers and toggles during the reset"
 
 [[crossing]]

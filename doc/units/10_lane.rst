@@ -267,15 +267,18 @@ bits at once. The receiver therefore ignores a pointer while it sees the
 sender's reset, and the sender makes sure that the receiver sees the reset
 before the pointer moves.
 
-* The lane side sends its own reset (the lane ``rst_n``) to ``core_clk`` at
-  once. ``write_gray`` and ``event_toggle`` are reset by ``late_rst_n``, a
-  copy of ``rst_n`` delayed by one lane cycle, so they change no earlier than
-  four core cycles after the reset status starts to cross. The core side
+* The lane side sends its own synchronized reset (the lane ``rst_n``) to
+  ``core_clk`` from the lane edge at which it falls. ``write_gray`` and
+  ``event_toggle`` are reset by ``late_rst_n``, a copy of ``rst_n`` delayed by
+  one lane cycle, so they change two lane cycles (eight core cycles) after
+  the reset status starts to cross. The core side
   keeps ``rd_avail`` low and drops lane events while ``far_reset`` is high.
-* The core side sends its ``rst_n`` to the lane clock at once. ``read_gray``
-  is reset by a copy delayed by six core cycles (4.07 ns), more than a lane
-  cycle and the 600 ps bound together, so the lane sees the core in reset
-  before the pointer changes. The write side does not start while it sees
+* The core side sends its synchronized ``rst_n`` to the lane clock from the
+  core edge at which it falls. ``read_gray``
+  is reset seven core cycles (4.75 ns) after the core's synchronized reset
+  falls, through a delay line of six flops, which is more than a lane cycle
+  and the 600 ps bound together, so the lane sees the core in reset before
+  the pointer changes. The write side does not start while it sees
   the core in reset, and stops and returns its pointer to zero when it
   first sees it.
 * After either reset each sender holds its pointer at zero until the far
@@ -370,7 +373,8 @@ deskew goes to ``rewind``.
    * - Cause
      - ``lane_fault`` at the latest
    * - lane reset (``laneN_rst_n`` asserted)
-     - five core cycles after the assertion
+     - five core cycles after the lane edge at which the lane's synchronized
+       reset falls (see the plan's reset timing)
    * - loss of alignment or lock
      - five core cycles after the lane edge at which ``aligned`` falls
    * - underflow, overflow or misplaced ``sob`` found by a read
@@ -465,20 +469,21 @@ Resets
    * - Reset
      - In these units
    * - ``laneN_rst_n``
-     - Clears lock, alignment, CRC state and the write side at the first
-       lane edge, and the write pointer and event toggles one lane cycle
-       later. ``far_reset`` rises in ``core_clk`` within five core cycles,
+     - Clears lock, alignment, CRC state and the write side at the lane edge
+       at which the reset takes effect (see the plan's reset timing), and the
+       write pointer and event toggles one lane cycle later. ``far_reset``
+       rises in ``core_clk`` within four core cycles of the lane's
+       synchronized reset,
        the deskew faults if it is running, and the lane rejoins only through
        ``wait``, ``armed`` and a new release.
    * - ``core_rst_n``
      - Clears the deskew, the read sides and their registered outputs at the
-       first core edge, and the read pointers six core cycles later. Every
+       core edge at which the reset takes effect, and the read pointers six
+       core edges later. Every
        lane stops writing, returns its write pointer to zero and starts again
        with a block 0 once it sees the reset end.
 
-Neither reset needs more than the minimum lengths given in the plan: the
-lane side needs two lane cycles for its synchronizer and one for the delayed
-pointer reset, and the core side needs seven core cycles.
+The plan derives the minimum length of each reset from these crossings.
 
 Synchronizers
 -------------
@@ -486,10 +491,11 @@ Synchronizers
 ``dpd_sync`` is a chain of ``STAGES`` plain flip-flops for each of ``WIDTH``
 bits, with no reset. The first stage, ``stage[0]``, is the only one that
 receives a foreign signal. ``dpd_reset_sync`` is a chain of ``STAGES``
-flip-flops that ``arst_n`` clears asynchronously and that shifts in ones on
-``clk``, so ``rst_n`` asserts at once and releases on a clock edge. These
-are the only flip-flops with an asynchronous reset. The lane domains use two
-stages and ``core_clk`` three.
+flip-flops (``stage``) that ``arst_n`` clears asynchronously and that shifts
+in ones on ``clk``, followed by two plain flip-flops (``retime``) that give
+``rst_n``, so ``rst_n`` asserts and releases on clock edges. The ``stage``
+flops are the only flip-flops with an asynchronous reset. The lane domains
+use two stages and ``core_clk`` three.
 
 Ports
 -----

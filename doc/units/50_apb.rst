@@ -160,18 +160,20 @@ Each toggle is cleared only by the reset of the other side, so that it
 changes while its receiver is still absorbing changes, and it has a known
 level after power-up, when both resets are asserted.
 
-The minimum lengths follow from these crossings. A core reset of 40 ns
-(four ``pclk`` cycles) is seen by the bridge within two ``pclk`` edges, the
-cleared ``req_toggle`` leaves the bridge at the third (at most 30 ns) and
-passes the core's three stages in about 2 ns, so the register block has
-taken its new level before its own reset ends. An APB reset of 40 ns keeps
-the bridge in reset for at least 40 ns plus two ``pclk`` edges, longer than
-the cleared ``ack_toggle`` or the answer of a command still running (a few
-core cycles and two ``pclk`` edges) takes to reach it. When the APB reset
-ends, the register block stops following ``req_toggle`` about three core
-cycles later, well before the first new toggle, which comes at least one
-``pclk`` cycle after the bridge leaves reset. This relies on ``core_clk``
-being more than four times as fast as ``pclk``.
+The minimum lengths in the plan follow from these crossings, counted from
+the synchronized resets, which fall two edges after their inputs. A core
+reset must outlast the cleared ``req_toggle``. The bridge sees the core in
+reset within two ``pclk`` edges, and the cleared toggle leaves it at the
+third, at most 31 ns after the core's synchronized reset fell. It passes the
+core's three stages within 1 ns and five core cycles, so the register block
+has taken its new level before its own reset ends. An APB reset must keep
+the bridge from opening an access until the cleared ``ack_toggle``, or the
+answer of a command still running, has reached ``ack_seen``, which takes two
+``pclk`` edges after the bridge's synchronized reset falls. When the APB
+reset ends, the register block stops following ``req_toggle`` about three
+core cycles later, well before the first new toggle, which comes at least
+one ``pclk`` cycle after the bridge leaves reset. This relies on
+``core_clk`` being more than four times as fast as ``pclk``.
 
 A microcode write is the one access whose effect outlives a core reset. If
 the core reset starts after the sequencer has written the word but before
