@@ -247,7 +247,7 @@ of these occurs:
 * a lane reports a CRC error from the start of the observation window on,
   even one for the multiblock before the window,
 * the deskew reports a lane fault (a lane was reset, lost alignment, or a
-  read found an overflow or underflow).
+  read found an overflow, a buffer seen seven words full, or an underflow).
 
 A link error ends the iteration without sending coefficients and without
 changing the present set, and the ``LINK_ERROR`` bits are set.
@@ -448,8 +448,8 @@ Fields
    * - ``LANE_ERR``
      - 4N
      - ``LAP``
-     - lane N: a deskew read found an overflow or underflow (lap bit wrong or
-       no word)
+     - lane N: a deskew read found an overflow or underflow (lap bit wrong,
+       the buffer seen seven words full, or no word)
    * -
      - 4N + 1
      - ``CRC``

@@ -386,12 +386,17 @@ sees the sender's synchronized reset, and the sender holds its pointer at
 zero until the far side has seen that reset end.
 
 A lane never holds off a write. Overflow and underflow are judged on the
-read side from the lap bit stored with each word, because the lane's view of
-the read pointer lags by about three reads and would report a healthy buffer
-as full. A lane reset, a loss of alignment, or a read that finds no word, a
-wrong lap or a misplaced start of multiblock while the deskew runs is a lane
-fault, and a capture whose link status is still open closes it as a link
-error.
+read side, because the lane's view of the read pointer lags by about three
+reads and would report a healthy buffer as full. The read side checks the lap
+bit stored with each word, and the fill that it sees between the
+synchronized write pointer and its read pointer. The fill check reports a
+lane that leads by seven words or more, at the latest at the edge at which
+the lane can start to overwrite the word being read, which the lap bit alone
+would report one cycle after that word was used (see the lane receiver's
+section). A lane reset, a loss of alignment, or a read that finds no word, a
+wrong lap, a buffer seen seven words full or a misplaced start of multiblock
+while the deskew runs is a lane fault, and a capture whose link status is
+still open closes it as a link error.
 
 Every crossing and asynchronous reset input has a delay bound, derived under
 Timing plan below. No clock groups are used.

@@ -19,8 +19,8 @@ MULTIBLOCK_CYCLES = 128
 STREAM_MULTIBLOCKS = STREAM // MULTIBLOCK_CYCLES
 
 # Release at core edge T0 + 28 T after the block-0 edge of a zero-offset lane,
-# the middle of the release window, so run sample n leaves the deskew in
-# cycle P + 2 + n, 30 core cycles after its word was on the pins
+# one cycle inside the release window's upper end, so run sample n leaves the
+# deskew in cycle P + 2 + n, 30 core cycles after its word was on the pins
 RELEASE_PHASE = 28
 DELIVERY_LATENCY = RELEASE_PHASE + 2
 

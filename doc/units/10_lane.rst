@@ -211,15 +211,72 @@ pointer names together with two checks computed from the same pointer value.
      - the synchronized write pointer differs from the read pointer, and
        ``far_reset`` is low
    * - ``rd_lap_ok``
-     - the slot's lap bit equals bit 3 of the read pointer
+     - the slot's lap bit equals bit 3 of the read pointer, and the fill seen
+       by the read side is below seven words (see Fill check)
    * - ``rd_ptr_zero``
      - the read pointer is zero (taken from the register directly)
 
 ``rd_step`` advances the read pointer at the next edge, so ``rd_word`` shows
 the new slot one cycle after that edge. Overflow and underflow are judged
-here alone: an unwritten slot shows as ``rd_avail`` low, and a slot that the
+here alone: an unwritten slot shows as ``rd_avail`` low, a slot that the
 lane has already written again shows a lap bit that differs from the read
-pointer's.
+pointer's, and a lane about to write the slot being read shows as a fill of
+seven words.
+
+Fill check
+~~~~~~~~~~
+
+The lap bit alone reports an overwrite one cycle late. If the lane writes the
+slot being read while ``rd_word`` loads it, the load can take part of the new
+word with the old lap bit, and the deskew uses that word before the next load
+shows the wrong lap. The read side therefore also judges its fill, the
+synchronized write count, delayed by two more core cycles (``write_late``),
+less the read count, modulo 16. ``rd_lap_ok`` is low while the fill is seven
+or more. A fill of nine or more also covers a write pointer behind the read
+pointer, which ``rd_avail`` already reports.
+
+The figures below use T for the core period and D for the time from the lane
+edge at which a lane samples a word to the core edge at which the deskew
+first loads it (D = t\ :sub:`P` - A\ :sub:`i` for the release window below).
+Normal running keeps D constant, because the lane writes and the deskew reads
+one word every 4 T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Buffer depth
+     - 8 words
+   * - Lag from a write to the fill register that reflects it
+     - more than 5 T (three synchronizer stages, two delay stages and the
+       register, from the first core edge after the write) and at most
+       6 T + 600 ps plus a setup time (6.93 T), which counts one edge that
+       the first stage may miss
+   * - Largest lead of the true write pointer over the one seen
+     - two words, because 6.93 T is less than two lane cycles (8 T). The
+       lanes run at exactly a quarter of the core frequency, and the bound
+       holds for a lane clock up to 15% fast.
+   * - Threshold
+     - seven words
+   * - Overwrite
+     - the lane writes word r + 8 into the slot of word r while the read
+       side still names it, at D of 31.1 T or more (32 T less the 600 ps
+       bound and a setup time)
+
+At the first core edge that can load part of word r + 8, the lane wrote word
+r + 6 at least 8 T earlier, so it is in the fill register and the fill is at
+least seven. ``rd_lap_ok`` is low in the cycle of that load, so the deskew
+marks the sample invalid and faults (see Checks and lane faults). The fill
+can first reach seven at D above 29 T (the least lag, 5 T, plus the 24 T of
+six words), and normal running stays at or below 29 T (see Release window).
+The check leaves no spare word. With lane offsets up to three words the
+first lane holds six or seven words in normal running, and the fill that the
+read side sees is uncertain by up to two words, so no threshold can both stay
+quiet in normal running and report an overrun a word ahead of the overwrite.
+The check reports it at the latest in the cycle of the overwrite, with about
+one core cycle of timing to spare (8 T less 6.93 T), and the lap bit reports
+every later word.
 
 Crossings
 ~~~~~~~~~
@@ -377,7 +434,8 @@ deskew goes to ``rewind``.
        reset falls (see the plan's reset timing)
    * - loss of alignment or lock
      - five core cycles after the lane edge at which ``aligned`` falls
-   * - underflow, overflow or misplaced ``sob`` found by a read
+   * - underflow, overflow, a fill of seven words or a misplaced ``sob``
+       found by a read
      - the cycle after that read
 
 The first two include the 600 ps crossing bound and one cycle of
@@ -402,18 +460,20 @@ its block 0 only if, for all four lanes,
 
 .. code-block:: text
 
-   A_i + 8 T  <=  t_P  <=  A_i + 31 T
+   A_i + 8 T  <=  t_P  <=  A_i + 29 T
 
 The lower limit covers the write at E1 (4 T), the 600 ps bound, the three
 edges to ``rd_avail`` and one edge of synchronizer uncertainty, so the block-0
-word is seen as written in cycle P+1. The upper limit keeps the last load of
-slot 0, at edge P+4, a cycle ahead of the lane's block-8 write into the same
-slot at A\ :sub:`i` + 36 T. Every later word keeps the same distance, because
-the lanes write one word and the deskew reads one word every four core
-cycles. A release outside the window is caught by the first read (no word,
-wrong lap or no ``sob``) and ends in a lane fault.
+word is seen as written in cycle P+1. The upper limit keeps the fill that the
+read side sees below seven words (see Fill check), two core cycles before
+the lane's block-8 write into slot 0 at A\ :sub:`i` + 36 T could meet the
+last load of slot 0 at edge P+4. Every later word keeps the same distance,
+because the lanes write one word and the deskew reads one word every four
+core cycles. A release outside the window is caught by the first read (no
+word, wrong lap, a fill of seven words or no ``sob``) and ends in a lane
+fault.
 
-The width of the window is 23 T less the spread of the A\ :sub:`i`. Lanes
+The width of the window is 21 T less the spread of the A\ :sub:`i`. Lanes
 that are offset by up to d words and have any phase spread by less than
 d + 1 lane cycles.
 
@@ -425,22 +485,24 @@ d + 1 lane cycles.
      - Window at least
    * - 0
      - 1 lane cycle (4 T)
-     - 19 T
+     - 17 T
    * - 1
      - 2 lane cycles (8 T)
-     - 15 T
+     - 13 T
    * - 2
      - 3 lane cycles (12 T)
-     - 11 T
+     - 9 T
    * - 3
      - 4 lane cycles (16 T)
-     - 7 T
+     - 5 T
 
 If the transmitter's block 0 would be sampled at T\ :sub:`0` by a lane of
 zero offset and zero phase, every lane samples it between T\ :sub:`0` and
 T\ :sub:`0` + 4 lane cycles. A release with t\ :sub:`P` from T\ :sub:`0` + 24 T
-to T\ :sub:`0` + 31 T therefore lies in the window for any phases and offsets
-from 0 to 3 words. Choose the middle, T\ :sub:`0` + 27 T or T\ :sub:`0` + 28 T.
+to T\ :sub:`0` + 29 T therefore lies in the window for any phases and offsets
+from 0 to 3 words. The testbench uses T\ :sub:`0` + 28 T, one core cycle
+inside the upper end. There the first lane holds at most seven words and the
+read side sees at most six.
 
 Latency
 ~~~~~~~
@@ -458,7 +520,7 @@ that carries the sample, the latency is
 
 where j is 0 and 1 for the even lane's samples and 2 and 3 for the odd
 lane's, and A\ :sub:`i` is that lane's sampling of block 0. Inside the
-window this is 10 to 36 core cycles.
+window this is 10 to 34 core cycles.
 
 Resets
 ------
