@@ -107,7 +107,7 @@ proc snake {members} {
 
 # Tell whether a flop belongs to a synchronizer
 proc synchronizer {inst} {
-  regexp {_sync\.stage\\?\[} [$inst getName]
+  regexp {_sync\.(stage|retime)\\?\[} [$inst getName]
 }
 
 # Cut each clock's flops into strips, one chain a strip
