@@ -11,6 +11,7 @@ all: test
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include tb/latency.mk
@@ -36,7 +37,7 @@ signoff: final
 	  SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef
 
 # Everything that continuous integration runs
-ci: test flow-ci equiv early check-floorplan check-floorplan-bad
+ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad
 
 clean:
 	rm -rf $(BUILD)/*

@@ -28,21 +28,26 @@ CELL_LIBERTY = $(addprefix $(ASAP7_LIB)/asap7sc7p5t_,AO_RVT_TT_nldm_211120.lib.g
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
-.PHONY: checks gray-report clock-report design-figures scan-flush xprop
+.PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad
 .PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad
 
-checks: gray-report clock-report design-figures scan-flush xprop
+checks: gray-report clock-report design-figures scan-flush xprop reset-reach
 
-# Largest delay and spread of every Gray pointer bus
+# Largest delay and spread of every Gray pointer bus, and its page for chip integration
+GRAY_DOC ?= doc/gray_report.rst
+GRAY_RUN ?= $(patsubst %/parasitics/,%,$(dir $(SPEF_SS)))
+GRAY_COMMIT ?= $(shell git -C $(GRAY_RUN) rev-parse --short HEAD 2>/dev/null)
 gray-report:
-	@$(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/gray $(STA_RUN) scripts/gray_report.tcl
+	@$(TIMING_ENV) SIGNOFF_MODE=func LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/gray GRAY_DOC=$(GRAY_DOC) \
+	  GRAY_RUN=$(GRAY_RUN) GRAY_COMMIT=$(GRAY_COMMIT) $(STA_RUN) scripts/gray_report.tcl
 
 # Show the report failing with one synchronizer stage moved far from its pointer
+# It runs on placement estimates, because a SPEF would keep the moved stage's old wire.
 gray-report-bad:
 	@mkdir -p $(CHECKS_BUILD)/gray_bad
 	@LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT=$(CHECK_LAYOUT) BAD_LAYOUT=$(CHECKS_BUILD)/gray_bad/far_sync.def \
 	  $(STA_RUN) tests/cases/gray_far_sync.tcl
-	@if $(TIMING_ENV) LAYOUT=$(CHECKS_BUILD)/gray_bad/far_sync.def REPORT_DIR=$(CHECKS_BUILD)/gray_bad \
+	@if $(TIMING_ENV) SPEF_SS= SPEF_FF= SIGNOFF_MODE=func LAYOUT=$(CHECKS_BUILD)/gray_bad/far_sync.def REPORT_DIR=$(CHECKS_BUILD)/gray_bad \
 	  $(STA_RUN) scripts/gray_report.tcl; then echo "gray-report-bad: FAIL the far stage passed"; exit 1; \
 	else echo "gray-report-bad: PASS the far stage failed, as it must"; fi
 
@@ -52,6 +57,22 @@ clock-report:
 	  $(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/clock SIGNOFF_MODE=$$mode CORNER=$$corner \
 	  $(STA_RUN) scripts/clock_report.tcl || failed=1; done; done; \
 	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; echo "clock-report: PASS"
+
+# Endpoints of the paths from each reset input
+RESET_PORTS = core_rst_n presetn lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n
+reset-reach:
+	@$(TIMING_ENV) NETLIST=$(CHECK_NETLIST) TOP=fecht_dpd RESET_PORTS="$(RESET_PORTS)" \
+	  $(STA_RUN) scripts/reset_reach.tcl
+
+# Show the reach check failing on a reset that clears a register directly
+reset-reach-bad:
+	@if $(TIMING_ENV) SDC=tests/cases/reset_reach_bad.sdc NETLIST=tests/cases/reset_reach_bad.v TOP=reset_reach_bad \
+	  RESET_PORTS=rst_n $(STA_RUN) scripts/reset_reach.tcl; then echo "reset-reach-bad: FAIL the direct clear passed"; exit 1; \
+	else echo "reset-reach-bad: PASS the direct clear failed, as it must"; fi
+
+# Show the timer's view of a clock gate with its enables held
+icg-probe:
+	@ASAP7_LEF=$(ASAP7_LEF) ASAP7_LIB=$(ASAP7_LIB) $(STA_RUN) scripts/icg_probe.tcl
 
 # Utilization, SLVT share and cell count
 design-figures:

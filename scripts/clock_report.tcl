@@ -30,6 +30,15 @@ if {$spef ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Free the scan enable before measuring shift mode
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1
+# (make icg-probe), although the cell's rising CLK to GCLK arc has no
+# condition. With SE free the rising arrivals are those of that same arc.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "clock_report: scan_en left free, so the gated branches are measured"
+}
+
 # Find the slew limit on clock paths, if the constraints set one
 set slew_limit ""
 set sdc [open $::env(SDC)]
