@@ -301,6 +301,67 @@ the 82,000-cell estimate and below the 110,000 cells that sign-off fits on
 one level, and each further lane adds about 5,900 cells
 (``runs/01_first_synthesis.rst``).
 
+The table gives each unit's size as first estimated and as synthesized at
+commit eb8510d, after the fixes of the second review, at ``LANES`` = 6
+(``make synth``). The estimates are replaced by the measured figures from
+there on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate (cells)
+     - Synthesized (cells)
+     - Of which flops
+   * - ``dpd_mac_array``
+     - 40,000
+     - 33,370
+     - 7,327
+   * - ``dpd_basis`` with ``dpd_fdelay``
+     - 20,000
+     - 26,760
+     - 7,766
+   * - ``dpd_solve``
+     - 5,000
+     - 20,925
+     - 3,732
+   * - four ``dpd_lane_rx`` with their buffers
+     - 12,000
+     - 11,347
+     - 3,480
+   * - ``dpd_sequencer``
+     - 2,500
+     - 2,996
+     - 791
+   * - ``dpd_capture``
+     - 1,500
+     - 2,333
+     - 863
+   * - ``dpd_apb``
+     - 2,000
+     - 1,355
+     - 402
+   * - ``dpd_deskew``
+     - 2,000
+     - 357
+     - 87
+   * - top level, reset synchronizers
+     - none
+     - 2,634
+     - 238
+   * - Total
+     - 85,000
+     - 102,077
+     - 24,686
+
+The solve unit is four times its estimate because it keeps the present
+coefficient set in registers, 32 coefficients of 36 bits (1,152 flops), and
+reads it through a 32-way multiplexer for the coefficient port and for APB
+reads. Its peak fit and substitutions add 54-bit complex registers (base,
+shifted base, remainder and sums, about 700 flops) with their shifters and
+a divider. About 6,000 of its cells are AND-OR and OR-AND gates, most of
+them in those multiplexers.
+
 Memories
 ~~~~~~~~
 
