@@ -116,7 +116,8 @@
       "+test=overflow",
       "+test=link_hold",
       "+test=late_fault",
-      "+test=apb_replay"
+      "+test=apb_replay",
+      "+test=fill_check"
     ]
   },
   "spec": "doc/plan.rst",
