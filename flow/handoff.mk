@@ -1,0 +1,169 @@
+# Fecht-DPD hand-off views
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CHECKS = $(BUILD)/checks/handoff
+HANDOFF_LOGS = $(BUILD)/logs/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+
+# Inputs from the flow
+# They are taken as the flow left them, and never rebuilt from here.
+HANDOFF_ODB_SOURCE = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS_SOURCE = $(FINAL_GDS)
+
+# Sign-off's parasitics folder, with SS.spef, TT.spef and FF.spef
+# Left empty, the router extracts each corner. The kit's rules hold one
+# model, which every corner takes.
+HANDOFF_SPEF_DIR ?=
+HANDOFF_RC_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RC_MODEL_SS = 0
+HANDOFF_RC_MODEL_TT = 0
+HANDOFF_RC_MODEL_FF = 0
+
+# Layers that carry only the grid, whose straps are the supply pins
+HANDOFF_SUPPLY_LAYERS = M8 M9
+
+# Cells of one corner, every threshold voltage and the SRAMs
+HANDOFF_VT = LVT RVT SLVT
+handoff_libs = $(foreach vt,$(HANDOFF_VT),$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(MACRO_LIBS)
+HANDOFF_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(ASAP7_LEF)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef)
+
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/fecht_dpd_$(corner).spef)
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/fecht_dpd_$(corner).lib)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/fecht_dpd_$(mode).sdc)
+HANDOFF_VIEWS = $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/fecht_dpd.gds $(HANDOFF)/fecht_dpd.lef \
+	$(HANDOFF)/fecht_dpd.v $(HANDOFF)/fecht_dpd_pg.v $(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)
+
+# One router session, its log kept: $(call handoff_run,SCRIPT,LOG,SETTINGS)
+define handoff_run
+	@mkdir -p $(HANDOFF_LOGS) $(@D)
+	@echo "handoff: $(notdir $(1)) for $(notdir $@)"
+	@$(3) $(PNR_VIEW_RUN) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: handoff handoff-views handoff-check handoff-check-pins handoff-check-model
+.PHONY: handoff-check-bad handoff-check-pins-bad handoff-check-model-bad handoff-source
+
+handoff: handoff-views handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Copy the routed database and the GDS when they have changed
+handoff-source:
+
+$(HANDOFF)/fecht_dpd.odb: handoff-source
+	@test -f $(HANDOFF_ODB_SOURCE) || { echo "handoff: no routed database at $(HANDOFF_ODB_SOURCE)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_ODB_SOURCE) $@ || { echo "handoff: copy $(HANDOFF_ODB_SOURCE)"; cp $(HANDOFF_ODB_SOURCE) $@; }
+
+$(HANDOFF)/fecht_dpd.gds: handoff-source
+	@test -f $(HANDOFF_GDS_SOURCE) || { echo "handoff: no GDS at $(HANDOFF_GDS_SOURCE)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_GDS_SOURCE) $@ || { echo "handoff: copy $(HANDOFF_GDS_SOURCE)"; cp $(HANDOFF_GDS_SOURCE) $@; }
+
+# Abstract with supply pins, and the netlists without and with supplies
+$(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v $(HANDOFF)/fecht_dpd_pg.v &: $(HANDOFF)/fecht_dpd.odb flow/handoff_views.tcl
+	$(call handoff_run,flow/handoff_views.tcl,views,HANDOFF_ODB=$< HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" \
+	  HANDOFF_LEF=$(HANDOFF)/fecht_dpd.lef HANDOFF_NETLIST=$(HANDOFF)/fecht_dpd.v HANDOFF_PG_NETLIST=$(HANDOFF)/fecht_dpd_pg.v)
+
+# Parasitics of each corner, from sign-off or from the router
+# The source is written down beside them, so that a change of source
+# brings new files.
+HANDOFF_SPEF_SOURCE = $(if $(HANDOFF_SPEF_DIR),sign-off $(abspath $(HANDOFF_SPEF_DIR)),router $(HANDOFF_RC_RULES))
+$(HANDOFF)/spef/source.txt: handoff-source
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_SPEF_SOURCE)" | cmp -s - $@ || echo "$(HANDOFF_SPEF_SOURCE)" > $@
+
+ifneq ($(HANDOFF_SPEF_DIR),)
+$(HANDOFF)/spef/fecht_dpd_%.spef: $(HANDOFF_SPEF_DIR)/%.spef $(HANDOFF)/spef/source.txt
+	@echo "handoff: $* parasitics from $<"
+	@cp $< $@
+else
+$(HANDOFF)/spef/fecht_dpd_%.spef: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/source.txt flow/handoff_spef.tcl
+	$(call handoff_run,flow/handoff_spef.tcl,spef_$*,HANDOFF_ODB=$< HANDOFF_CORNER=$* \
+	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL_$*) HANDOFF_SPEF=$@)
+endif
+
+# Timing model of each corner in a session of its own, in the functional mode
+$(HANDOFF)/lib/fecht_dpd_%.lib: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/fecht_dpd_%.spef constraints/fecht_dpd.sdc \
+	flow/handoff_liberty.tcl flow/handoff_constraints.tcl
+	$(call handoff_run,flow/handoff_liberty.tcl,liberty_$*,HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
+	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=constraints/fecht_dpd.sdc \
+	  HANDOFF_FLOW=flow SIGNOFF_MODE=func HANDOFF_LIB=$@)
+
+# Constraints of each mode as the routed database holds them
+$(HANDOFF)/sdc/fecht_dpd_%.sdc: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/fecht_dpd_SS.spef $(HANDOFF)/spef/fecht_dpd_FF.spef \
+	constraints/fecht_dpd.sdc flow/handoff_sdc.tcl
+	$(call handoff_run,flow/handoff_sdc.tcl,sdc_$*,HANDOFF_ODB=$< SIGNOFF_MODE=$* \
+	  HANDOFF_LIBS_SLOW="$(call handoff_libs,SS)" HANDOFF_LIBS_FAST="$(call handoff_libs,FF)" \
+	  HANDOFF_SPEF_SLOW=$(word 2,$^) HANDOFF_SPEF_FAST=$(word 3,$^) HANDOFF_SDC=constraints/fecht_dpd.sdc HANDOFF_MODE_SDC=$@)
+
+handoff-check: handoff-check-pins handoff-check-model
+
+handoff-check-bad: handoff-check-pins-bad handoff-check-model-bad
+
+# Hold the abstract's pins to the netlists' ports
+HANDOFF_CHECK_PINS = HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" HANDOFF_NETLIST=$(HANDOFF)/fecht_dpd.v \
+	HANDOFF_PG_NETLIST=$(HANDOFF)/fecht_dpd_pg.v tclsh flow/handoff_check_pins.tcl
+handoff-check-pins: $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v $(HANDOFF)/fecht_dpd_pg.v
+	@HANDOFF_LEF=$(HANDOFF)/fecht_dpd.lef $(HANDOFF_CHECK_PINS)
+
+# Show the check failing on an output turned into an input, and on supply pins without M8
+handoff-check-pins-bad: $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v $(HANDOFF)/fecht_dpd_pg.v
+	@mkdir -p $(HANDOFF_CHECKS)
+	@sed '0,/DIRECTION OUTPUT/s//DIRECTION INPUT/' $< > $(HANDOFF_CHECKS)/turned_pin.lef
+	@sed '/LAYER M8 ;/,/^ *END$$/{/^ *END$$/!d}' $< > $(HANDOFF_CHECKS)/no_m8_supply.lef
+	@for lef in turned_pin no_m8_supply; do \
+	  if HANDOFF_LEF=$(HANDOFF_CHECKS)/$$lef.lef $(HANDOFF_CHECK_PINS) > $(HANDOFF_CHECKS)/$$lef.log 2>&1; then \
+	    echo "handoff-check-pins-bad: FAIL $$lef.lef passed"; exit 1; fi; \
+	  grep "^handoff_check_pins: FAIL" $(HANDOFF_CHECKS)/$$lef.log || \
+	    { echo "handoff-check-pins-bad: FAIL $$lef.lef stopped before comparing"; exit 1; }; \
+	  echo "handoff-check-pins-bad: PASS $$lef.lef failed, as it must"; done
+
+# Port figures of the flat layout at each corner
+# The layout is written from the delivered database, so that both agree.
+HANDOFF_TIMING_RUN = openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit flow/handoff_check_model.tcl
+HANDOFF_CHECK_PORTS = lane0_data[0] lane0_clk ref_data[0] core_clk release_pulse core_clk \
+	coef_valid core_clk prdata[0] pclk
+HANDOFF_TOLERANCE = 5
+HANDOFF_TIMING_ENV = HANDOFF_FLOW=flow HANDOFF_SDC=constraints/fecht_dpd.sdc SIGNOFF_MODE=func \
+	HANDOFF_CHECK_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE)
+
+$(HANDOFF_CHECKS)/fecht_dpd.def: $(HANDOFF)/fecht_dpd.odb
+	$(call handoff_run,flow/write_def.tcl,def,LAYOUT_ODB=$< LAYOUT_DEF=$@)
+
+$(HANDOFF_CHECKS)/flat_%.txt: $(HANDOFF_CHECKS)/fecht_dpd.def $(HANDOFF)/spef/fecht_dpd_%.spef constraints/fecht_dpd.sdc \
+	flow/handoff_check_model.tcl flow/handoff_constraints.tcl
+	@echo "handoff: flat port timing at $*"
+	@$(HANDOFF_TIMING_ENV) HANDOFF_ROLE=flat HANDOFF_CORNER=$* HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DEF=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_FIGURES=$@ \
+	  $(HANDOFF_TIMING_RUN) > $(HANDOFF_LOGS)/flat_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/flat_$*.log; rm -f $@; exit 1; }
+
+# Compare each corner's model, read back, with the flat figures
+# $(call handoff_model_check,MODEL_CORNER,FLAT_CORNER)
+handoff_model_check = $(HANDOFF_TIMING_ENV) HANDOFF_ROLE=model HANDOFF_CORNER=$(2) \
+	HANDOFF_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(HANDOFF)/fecht_dpd.lef" \
+	HANDOFF_MODEL=$(HANDOFF)/lib/fecht_dpd_$(1).lib HANDOFF_LIBS="$(call handoff_libs,$(2))" \
+	HANDOFF_NETLIST=$(HANDOFF)/fecht_dpd.v HANDOFF_FLAT_FIGURES=$(HANDOFF_CHECKS)/flat_$(2).txt \
+	HANDOFF_FIGURES=$(HANDOFF_CHECKS)/model_$(1)_against_$(2).txt $(HANDOFF_TIMING_RUN)
+
+handoff-check-model: $(HANDOFF_LIBERTY) $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).txt)
+	@failed=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_model_check,$${corner},$${corner}) > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 || failed=1; \
+	  grep "^handoff_check_model: " $(HANDOFF_LOGS)/model_$$corner.log || tail -5 $(HANDOFF_LOGS)/model_$$corner.log; done; \
+	if [ $$failed = 1 ]; then echo "handoff-check-model: FAIL"; exit 1; fi; echo "handoff-check-model: PASS"
+
+# Show the check failing when the fast model stands in for the slow one
+handoff-check-model-bad: $(HANDOFF)/lib/fecht_dpd_FF.lib $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v \
+	$(HANDOFF_CHECKS)/flat_SS.txt
+	@mkdir -p $(HANDOFF_LOGS)
+	@if $(call handoff_model_check,FF,SS) > $(HANDOFF_LOGS)/model_bad.log 2>&1; then \
+	  echo "handoff-check-model-bad: FAIL the fast model passed at SS"; exit 1; fi
+	@grep "^handoff_check_model: FAIL" $(HANDOFF_LOGS)/model_bad.log || \
+	  { echo "handoff-check-model-bad: FAIL the run stopped before comparing"; tail -5 $(HANDOFF_LOGS)/model_bad.log; exit 1; }
+	@echo "handoff-check-model-bad: PASS the fast model failed at SS, as it must"
