@@ -79,9 +79,10 @@ $(HANDOFF)/spef/source.txt: handoff-source
 	@echo "$(HANDOFF_SPEF_SOURCE)" | cmp -s - $@ || echo "$(HANDOFF_SPEF_SOURCE)" > $@
 
 ifneq ($(HANDOFF_SPEF_DIR),)
-$(HANDOFF)/spef/fecht_dpd_%.spef: $(HANDOFF_SPEF_DIR)/%.spef $(HANDOFF)/spef/source.txt
-	@echo "handoff: $* parasitics from $<"
-	@cp $< $@
+$(HANDOFF)/spef/fecht_dpd_%.spef: $(HANDOFF)/spef/source.txt handoff-source
+	@test -f $(HANDOFF_SPEF_DIR)/$*.spef || { echo "handoff: no $* parasitics at $(HANDOFF_SPEF_DIR)/$*.spef"; exit 1; }
+	@cmp -s $(HANDOFF_SPEF_DIR)/$*.spef $@ || { echo "handoff: $* parasitics from $(HANDOFF_SPEF_DIR)"; \
+	  cp $(HANDOFF_SPEF_DIR)/$*.spef $@; }
 else
 $(HANDOFF)/spef/fecht_dpd_%.spef: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/source.txt flow/handoff_spef.tcl
 	$(call handoff_run,flow/handoff_spef.tcl,spef_$*,HANDOFF_ODB=$< HANDOFF_CORNER=$* \
