@@ -135,7 +135,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 # Asynchronous reset inputs
 # Assertion is asynchronous and release goes through each domain's reset
 # synchronizer. A 1000 ps bound keeps every synchronizer's view of assertion
-# within 1 ns, far inside the shortest reset (12 lane cycles, 32.6 ns).
+# within 1 ns, far inside the shortest reset (3 lane cycles, 8.1 ns).
 set resets [get_ports {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n presetn}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

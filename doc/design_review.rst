@@ -65,7 +65,7 @@ entry in ``signoff/pending`` or in the run record that says so.
      - high
      - A receiver's handshake state follows the synchronized request during
        its own or the sender's reset. A request pending across a core reset
-       is dropped with ``pslverr``. The core reset lasts at least 40 ns.
+       is dropped with ``pslverr``. The core reset lasts at least 45 ns.
      - Bench run ``reset`` (from a random start state): each reset alone in
        mid-traffic, in each cycle of an APB transfer, and an access in the
        first cycle after each reset.

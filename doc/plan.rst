@@ -123,12 +123,12 @@ Reset of one domain alone
      - The deskew ignores the lane's write pointer, drops out of ``run`` and
        waits for all lanes to align and a new release. An open capture link
        status closes as a link error.
-     - 12 lane cycles (32.6 ns)
+     - 3 lane cycles (8.1 ns)
    * - ``presetn``
      - APB bridge and its request and acknowledge toggles
      - The core finishes or drops an access already accepted, and ignores
        the APB request toggle while the APB reset is seen.
-     - 40 ns (four ``pclk`` cycles)
+     - 20 ns (two ``pclk`` cycles)
 
 No port accepts a transfer while the logic behind it is in reset: ``pready``
 answers with ``pslverr`` for core state, lane words are not written,
@@ -141,12 +141,9 @@ A reset input held low for a time L at the synchronizer keeps the domain's
 synchronized reset low at no fewer than floor(L / T) + N - 1 edges of its
 clock, with T the clock period and N the number of ``stage`` flops. That is
 one edge fewer than an asynchronous assertion would give, because the
-assertion is now sampled. The third column below is the internal reset that
-the domain's handshakes need. The core's minimum length adds one cycle of the
-slowest clock that must see the reset as margin. The APB and lane resets keep
-their earlier minimum lengths (40 ns and 12 lane cycles), which leave more
-margin than that, so that the chip's reset controller and the tests of those
-lengths stay as they were.
+assertion is now sampled. Each minimum length below is the internal reset that
+the domain's handshakes need, with one cycle of the slowest clock that must
+see the reset as margin.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +175,7 @@ lengths stay as they were.
        the core accepted just before it saw the reset finishes within ten
        core cycles, inside the same two edges.
      - low at 2 ``pclk`` edges
-     - 40 ns, which gives five edges
+     - 20 ns, which gives three edges
    * - ``laneN_rst_n``
      - The write pointer and the event toggles return to zero two lane cycles
        after the lane's synchronized reset falls. ``far_reset`` must still be
@@ -187,7 +184,7 @@ lengths stay as they were.
        capture), which is 8.9 core cycles after the fall. ``far_reset`` falls
        no sooner than three core cycles after the synchronized reset rises.
      - low at 3 lane edges
-     - 12 lane cycles, which give 13 edges
+     - 3 lane cycles, which give four edges
 
 Data formats
 ------------
@@ -642,7 +639,7 @@ launch to the read that it protects.
    * - Reset inputs
      - ``core_rst_n``, ``laneN_rst_n``, ``presetn``
      - 1,000 ps from the port to the ``stage`` clear pins and ``retime[0]``
-     - the shortest reset (12 lane cycles, 32.6 ns)
+     - the shortest reset (8.1 ns)
 
 The read pointer can step in consecutive core cycles while the deskew
 rewinds it. Because every bit of a Gray bus arrives between 0 and 600 ps
@@ -673,7 +670,7 @@ which is at least three core periods after the launch. A bound of 1,000 ps
 leaves 1,035 ps. The held answer is loaded two ``pclk`` edges after the
 edge that caught ``ack_toggle``, at least 20 ns after its launch. A reset
 input's bound keeps every synchronizer's view of the assertion within 1 ns,
-far inside the shortest reset (12 lane cycles). Its only endpoints are the
+far inside the shortest reset (three lane cycles). Its only endpoints are the
 clear pins of the ``stage`` flops and, through the last stage, the D pin of
 ``retime[0]``.
 

@@ -359,7 +359,9 @@ States
    * - ``wait``
      - Goes to ``armed`` when, in one cycle, every lane has ``far_reset``
        low, ``far_aligned`` high and ``rd_ptr_zero`` high, and every lane has
-       written slot 0 since the deskew entered ``wait``.
+       written slot 0 since it last came up while the deskew was in ``wait``
+       or ``armed``. A lane that stayed up through a return from ``armed``
+       to ``wait`` keeps the slot-0 write that it had made.
    * - ``armed``
      - Goes back to ``wait`` when a lane shows ``far_reset`` or loses
        ``far_aligned``. Goes to ``run`` in the cycle after the registered
