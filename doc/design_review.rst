@@ -5,8 +5,9 @@ The plan was reviewed before the RTL was written, by working concrete cases
 through it: the floorplan against macro sizes, the timing budgets across the
 crossings, the sizing parameter against the cell estimate, the capture
 windows against the loop delay, and the resets and pointers across the clock
-domains. A second reading of the plan found the two link-status cases at the
-end of the table. Each finding below names the test or run that covers it.
+domains. A second reading of the plan found the link-status, APB reset,
+reset synchronizer and buffer-fill cases at the end of the table. Each
+finding below names the test or run that covers it.
 A test that is written but has not yet passed is marked as open, with the
 entry in ``signoff/pending`` or in the run record that says so.
 
@@ -148,3 +149,49 @@ entry in ``signoff/pending`` or in the run record that says so.
      - Bench run ``late_fault``: a lane reset, a misaligned multiblock and
        an underflow, each inside the open interval; each iteration ends
        with a link error and nothing sent.
+   * - 15
+     - An APB reset during an access could leave the bridge's request toggle
+       changed while the core still holds the request, so that the core runs
+       the last access a second time after the reset.
+     - medium
+     - Already handled: ``presetn`` does not clear the request toggle, and
+       it is held at zero only during a core reset. With the reset retimed
+       (row 16) this still holds for an APB master that is reset by
+       ``presetn``. A master that keeps its transfer through an APB reset
+       can have one write run twice, because the bridge may open the
+       transfer in the two ``pclk`` edges before the reset takes effect and
+       again after it. The interface requires the master to be reset with
+       the bus, so this is not fixed.
+     - Bench run ``apb_replay``: an APB reset at each of 123 ``pclk``
+       phases around a START and a microcode data write; no START and no
+       write runs twice. The held-master variant (``+master_holds``) fails
+       at 15 phases and is not in the run list.
+   * - 16
+     - Each reset synchronizer's output came straight from its
+       asynchronously cleared stages, so the assertion reached every
+       synchronous reset's D input untimed, and registers or ports could
+       clear a cycle apart or go metastable.
+     - high
+     - Two plain flops (``retime``) follow each synchronizer, so assertion
+       and release both leave from a clock edge. The plan gives the edges at
+       which each reset takes effect and what each port does before then,
+       and the minimum lengths are derived again (45 ns, 20 ns, 3 lane
+       cycles).
+     - ``make reset-reach``: the reset inputs' exceptions reached 3,423
+       endpoints of ``core_rst_n``, 41 of ``presetn`` and 571 of each lane
+       reset before the fix, and 6, 4 and 4, all in the synchronizers,
+       after it. Bench run ``reset``: every output port checked at each edge
+       after each reset input.
+   * - 17
+     - The lap bit cannot show a word that is overwritten while it is read,
+       because the read side judged only ``rd_avail`` and the lap bit.
+     - high
+     - A read-side fill check: the synchronized write pointer, two core
+       cycles later, less the read pointer. A fill of 7 or more marks the
+       word bad, which ends the capture with a link error before an
+       overwritten or unsettled sample is marked valid. The lane unit's
+       section derives the bound.
+     - Bench run ``fill_check``: a lane 28.9 T ahead closes clean; at
+       31.5 T, and with a lane clock 3% fast through a lap, the capture
+       closes with a link error and nothing is sent. With the check removed
+       from the RTL the 31.5 T case closed clean.
