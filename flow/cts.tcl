@@ -250,6 +250,12 @@ dict for {pin root} $sram_pins {
     set upper [driver $source]
     if {[string match core_clk_trunk_* [$upper getName]] || ![regexp {^BUF} [[$upper getMaster] getName]]} break
     set source [[$upper findITerm A] getNet]
+
+    # Stop below a clock gate
+    # A gate is a weak cell that repair may not size, and a macro buffer
+    # hung straight on its output with a long wire slowed every register
+    # behind it (186 ps of slew at the solve unit's gate).
+    if {![regexp {^BUF} [[[driver $source] getMaster] getName]]} break
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $best_source

@@ -7,9 +7,9 @@ module xprop_tb;
   localparam real CORE_PERIOD = 0.678168;
   localparam real LANE_PERIOD = 2.712674;
   localparam real APB_PERIOD = 10.0;
-  localparam real CORE_RESET_NS = 40.0;
-  localparam real APB_RESET_NS = 40.0;
-  localparam int LANE_RESET_CYCLES = 12;
+  localparam real CORE_RESET_NS = 45.0;
+  localparam real APB_RESET_NS = 20.0;
+  localparam int LANE_RESET_CYCLES = 3;
   localparam real SETTLE_NS = 100.0;
   localparam real WATCH_NS = 2000.0;
 
