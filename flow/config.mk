@@ -61,6 +61,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FECHT_FLOW)global_route.tcl
 
+# Routed hold repair
+# Hold is repaired once more on the extracted routed design, 10 ps beyond the
+# uncertainty, because the router's extraction read up to 2 ps more
+# optimistic than sign-off's.
+export POST_DETAIL_ROUTE_TCL = $(FECHT_FLOW)route_hold.tcl
+export ROUTED_HOLD_MARGIN = 10
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FECHT_FLOW)upper_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FECHT_FLOW)final_report.tcl
