@@ -36,7 +36,8 @@ checks: gray-report clock-report design-figures scan-flush xprop reset-reach
 # Largest delay and spread of every Gray pointer bus, and its page for chip integration
 GRAY_DOC ?= doc/gray_report.rst
 GRAY_RUN ?= $(patsubst %/parasitics/,%,$(dir $(SPEF_SS)))
-GRAY_COMMIT ?= $(shell git -C $(GRAY_RUN) rev-parse --short HEAD 2>/dev/null)
+# A run folder outside any checkout, as under a linked build folder, takes this checkout's commit.
+GRAY_COMMIT ?= $(shell git -C $(GRAY_RUN) rev-parse --short HEAD 2>/dev/null || git rev-parse --short HEAD)
 gray-report:
 	@$(TIMING_ENV) SIGNOFF_MODE=func LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/gray GRAY_DOC=$(GRAY_DOC) \
 	  GRAY_RUN=$(GRAY_RUN) GRAY_COMMIT=$(GRAY_COMMIT) $(STA_RUN) scripts/gray_report.tcl
