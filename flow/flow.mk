@@ -122,6 +122,7 @@ images: $(PLACED_LAYOUT) $(FINAL_LAYOUT)
 	@mkdir -p doc/images
 	IMAGE_SHOWS=density LAYOUT=$(PLACED_LAYOUT) IMAGE=doc/images/fecht_dpd_placed.png $(LAYOUT_IMAGE)
 	IMAGE_SHOWS=wires LAYOUT=$(FINAL_LAYOUT) IMAGE=doc/images/fecht_dpd_routed.png $(LAYOUT_IMAGE)
+	IMAGE_SHOWS=clock LAYOUT=$(FINAL_LAYOUT) IMAGE=doc/images/fecht_dpd_clock.png $(LAYOUT_IMAGE)
 
 # Constraints and taps of the placed design
 early: $(PLACED_LAYOUT)

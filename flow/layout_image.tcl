@@ -23,5 +23,12 @@ foreach control $hidden {
 if {$::env(IMAGE_SHOWS) eq "density"} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
+# Show only the macros, the clock nets and the pins
+# The signal wires would hide the floorplan at the README's size.
+if {$::env(IMAGE_SHOWS) eq "clock"} {
+  foreach control {Nets/Signal Nets/Reset Nets/Scan Instances/StdCells/Sequential Instances/StdCells/Combinational} {
+    lappend options -display_option [list $control false]
+  }
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
 puts "layout_image: wrote $::env(IMAGE)"
