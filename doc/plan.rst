@@ -977,16 +977,20 @@ The cells draw what the testbench's sustained workload gives them.
    * - M8
      - horizontal mesh
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - vertical mesh, the block's supply pins
      - 1.6
-     - 21.6
+     - 10.8
 
 The M5 straps run on over the SRAMs and reach their M4 supply pins by vias.
 A halo around the macros would cut the rails short of the rows, which
 already keep 0.27 um from the macros, and leave their last pieces without a
-via. The M8 mesh joins the M5 straps through stacked vias in M6 and M7. The
+via. The M8 mesh joins the M5 straps through stacked vias in M6 and M7,
+five cut rows high, because four rows give M6 pads of an even multiple of its
+minimum width, which the rule deck forbids. At 21.6 um the mesh dropped 2.42%
+(``runs/05_second_signoff.rst``), at 10.8 um 1.37% on VDD and 1.42% on VSS
+(``runs/07_review_fixes_layout.rst``). The
 vias from M5 to M8 have a cut pitch of 0.11 um and those from M8 to M9 of
 0.114 um, because the default via arrays there break the cut spacing of the
 rule deck.
