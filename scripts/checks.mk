@@ -28,10 +28,10 @@ CELL_LIBERTY = $(addprefix $(ASAP7_LIB)/asap7sc7p5t_,AO_RVT_TT_nldm_211120.lib.g
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
-.PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad
+.PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad loop-slack loop-slack-bad
 .PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad
 
-checks: gray-report clock-report design-figures scan-flush xprop reset-reach
+checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack
 
 # Largest delay and spread of every Gray pointer bus, and its page for chip integration
 GRAY_DOC ?= doc/gray_report.rst
@@ -58,6 +58,16 @@ clock-report:
 	  $(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/clock SIGNOFF_MODE=$$mode CORNER=$$corner \
 	  $(STA_RUN) scripts/clock_report.tcl || failed=1; done; done; \
 	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; echo "clock-report: PASS"
+
+# Slack of each MAC lane's accumulate loop at SS
+loop-slack:
+	@$(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) $(STA_RUN) scripts/loop_slack.tcl
+
+# Show the loop check failing with core_clk at 400 ps
+loop-slack-bad:
+	@if $(TIMING_ENV) SDC=tests/cases/loop_slack_bad.sdc LAYOUT=$(CHECK_LAYOUT) $(STA_RUN) scripts/loop_slack.tcl; \
+	then echo "loop-slack-bad: FAIL the 400 ps clock passed"; exit 1; \
+	else echo "loop-slack-bad: PASS the 400 ps clock failed, as it must"; fi
 
 # Endpoints of the paths from each reset input
 RESET_PORTS = core_rst_n presetn lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n
