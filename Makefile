@@ -32,9 +32,11 @@ test: bench mutants
 
 # Whole sign-off on the routed design, then the project's own checks
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) checks CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_NETLIST=$(FINAL_NETLIST) \
-	  SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_NETLIST=$(FINAL_NETLIST) \
+	  SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef || status=1; \
+	exit $$status
 
 # Everything that continuous integration runs
 ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad
