@@ -28,7 +28,7 @@ CELL_LIBERTY = $(addprefix $(ASAP7_LIB)/asap7sc7p5t_,AO_RVT_TT_nldm_211120.lib.g
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
-.PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad loop-slack loop-slack-bad
+.PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad loop-slack loop-slack-bad clock-report-bad
 .PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad
 
 checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack
@@ -84,6 +84,12 @@ reset-reach-bad:
 # Show the timer's view of a clock gate with its enables held
 icg-probe:
 	@ASAP7_LEF=$(ASAP7_LEF) ASAP7_LIB=$(ASAP7_LIB) $(STA_RUN) scripts/icg_probe.tcl
+
+# Show the clock report failing on a clock-path slew limit of 1 ps
+clock-report-bad:
+	@if $(MAKE) --no-print-directory clock-report CHECK_SDC=tests/cases/clock_slew_limit.sdc CHECK_MODES=func \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/clock_bad; then echo "clock-report-bad: FAIL the 1 ps limit passed"; exit 1; \
+	else echo "clock-report-bad: PASS the 1 ps limit failed, as it must"; fi
 
 # Utilization, SLVT share and cell count
 design-figures:
