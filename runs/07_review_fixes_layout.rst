@@ -67,3 +67,41 @@ against global routes with 20 ps of margin, and the extracted wires took
 about 23 ps of it. Hold is now repaired once more on the extracted routed
 design with 10 ps of margin (``flow/route_hold.tcl``, 68 buffers, 136 nets
 routed again). The router's own final hold went from -2.9 to +5.8 ps.
+
+Third run (s09)
+---------------
+
+On the layout with both fixes (commit 2174fa8's flow), electrical, slack,
+corners, drop and DRC passed. Setup slack was +18.0 ps at SS and hold
++2.6 ps at FF. The worst hold paths are still the ``ref_data`` inputs
+(``ref_data[43]``), whose capturing registers sit late on the tree at the
+west edge; the flow's own final timing read +5.8 ps there, because its
+reference register for the port budgets, chosen at the tree stage, differs
+from sign-off's. ``make clock-report`` with this run's parasitics read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s07 layout
+     - s09 layout
+   * - ``core_clk`` insertion, SS
+     - 409.8 ps
+     - 333.3 ps
+   * - ``core_clk`` skew, SS
+     - 105.5 ps
+     - 30.4 ps
+   * - ``core_clk`` insertion and skew, FF
+     - 254.2 and 66.6 ps
+     - 227.7 and 26.7 ps
+   * - Setup slack, SS
+     - +15.5 ps
+     - +18.0 ps
+   * - Hold slack, FF
+     - +4.8 ps
+     - +2.6 ps
+
+The drop was 1.37% on VDD and 1.42% on VSS, as on the s07 layout. The
+clocks, sdc and constrained checks of this run were not waited for; the
+whole sign-off of ``runs/08_release_signoff.rst`` ran them on the same
+layout.
