@@ -300,8 +300,8 @@ one level, and each further lane adds about 5,900 cells
 
 The table gives each unit's size as first estimated and as synthesized at
 commit eb8510d, after the fixes of the second review, at ``LANES`` = 6
-(``make synth``). The estimates are replaced by the measured figures from
-there on.
+(``make synth``). Each unit's count includes its SRAM instances. The
+estimates are replaced by the measured figures from there on.
 
 .. list-table::
    :header-rows: 1

@@ -62,3 +62,30 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 382 (M6.W.3)
      - 19,402 cells
+   * - ``06_third_signoff``
+     - f99595d
+     - whole sign-off, stopped before DRC
+     - +7.2
+     - 0
+     - +13.9
+     - 0 (detailed)
+     - not run
+     - 19,486 cells
+   * - ``07_review_fixes_layout``
+     - 79ed326 to 2174fa8
+     - sign-off layout checks, three rounds
+     - +15.5, +18.0
+     - 0
+     - +4.8, -4.9, +2.6
+     - 0 (detailed)
+     - 0 judged
+     - 19,487 cells
+   * - ``08_release_signoff``
+     - 4b4b94b
+     - whole sign-off from a clean checkout
+     - +18.0
+     - 0
+     - +2.6
+     - 0 (detailed)
+     - 0 judged
+     - 19,475 cells

@@ -1,0 +1,50 @@
+Release 1.0
+===========
+
+Release 1.0 of ``fecht_dpd`` is the commit tagged ``v1.0``. From a clean
+checkout, ``make signoff`` rebuilds the block from the RTL to the GDS and
+gives SIGNOFF PASS, and every project check of ``make checks`` passes
+(``runs/08_release_signoff.rst``, which names the commits it was run on).
+
+What it holds
+-------------
+
+- The RTL (``rtl/``), frozen at commit 239a6ba and changed since only for
+  the three cases of the plan's second review (rows 15 to 17 of
+  ``doc/design_review.rst``): 102,077 cells at ``LANES`` = 6 and 15 SRAMs.
+- The self-checking testbench (``tb/``) with its twelve runs, the latency
+  page (``doc/latency.rst``) and the lane-pin-to-buffer probe.
+- Constraints for the functional and the scan-shift mode
+  (``constraints/fecht_dpd.sdc``), and the flow with its own floorplan,
+  power grid, scan, clock-tree and repair scripts (``flow/``).
+- The frozen outline of 198.018 x 295.920 um and the routed layout that the
+  flow rebuilds from these files, with the Gray-bus page
+  (``doc/gray_report.rst``) and the hand-off views of ``make handoff``.
+
+Figures
+-------
+
+The README's target table gives every figure with its source. The main
+ones: setup slack +18.0 ps at SS, hold slack +2.6 ps at FF, ``core_clk``
+skew 30.4 ps and insertion 333.3 ps at SS, static drop 1.42% at most,
+Gray buses at most 184.5 ps and 38.5 ps of spread, 27,858 core cycles an
+iteration and 30 core cycles of lane-to-capture latency after every reset.
+Timing and power rest on the SRAMs' typical-only views and are estimates.
+
+What stays open
+---------------
+
+- Hold at FF has 2.6 ps in hand at the ``ref_data`` inputs, whose
+  capturing registers are clocked late at the west edge. A top-level flat
+  timing run should confirm it with the chip's own clock arrival at the
+  block's pin.
+- The Liberty models leave out the crossing bounds (exceptions with
+  ``-to``), and only the functional mode has a model.
+- The testbench misses the mutants listed in ``tb/runs.txt`` with the
+  reasons given there, and it shows the buffer fill check only through the
+  link error and the coefficients not sent, not on the captured words.
+- An APB master that keeps its transfer through ``presetn`` can have one
+  write run twice (row 15 of ``doc/design_review.rst``). The interface
+  requires the master to be reset with the bus.
+- The sign-off DRC deck ran on 120 of the die's 600 windows, the draw of
+  the default seed.
