@@ -39,7 +39,7 @@ signoff: final
 	exit $$status
 
 # Everything that continuous integration runs
-ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad
+ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad
 
 clean:
 	rm -rf $(BUILD)/*

@@ -7,6 +7,43 @@ cells) went through the flow with two new steps: setup repair at placement
 ran on it with ``--only`` (the bench was being changed at the time), three
 times, each after one fix.
 
+Reach of the reset exceptions
+-----------------------------
+
+The SDC bounds every path from a reset input with ``set_max_delay 1000``
+and cuts its hold check. ``make reset-reach`` lists the endpoints that those
+exceptions cover, following the clear-to-output arcs of the synchronizers,
+on the synthesized netlist before and after the retime flops of review case
+4 (commit 1215178):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset input
+     - Endpoints before (239a6ba netlist)
+     - Outside the synchronizer
+     - Endpoints after
+     - Outside the synchronizer
+   * - ``core_rst_n``
+     - 3,423
+     - 3,417
+     - 6
+     - 0
+   * - ``presetn``
+     - 41
+     - 37
+     - 4
+     - 0
+   * - ``lane0_rst_n`` to ``lane3_rst_n``, each
+     - 571
+     - 568
+     - 4
+     - 0
+
+Before the fix the exceptions covered, among others, ``coef_valid``,
+``ref_valid_q`` and the APB bridge's ``pready`` path registers. After it
+they reach only the ``stage`` flops' clear and data pins and ``retime[0]``.
+
 Placement repair
 ----------------
 
