@@ -64,3 +64,15 @@ The hold slack of 2.6 ps is at the ``ref_data`` inputs, whose capturing
 registers are clocked about 37 ps after the register that the port budget
 refers to. It passed; the routed hold repair keeps 10 ps in the router's
 own timing, and the two timers choose different reference registers.
+
+Release run
+-----------
+
+The same command ran again from a clean checkout of commit 67f3390, after
+the testbench gained the port checks that catch mutants 5, 9 and 100. The
+layout was byte-identical, and so were every layout and timing figure
+above. The run gave SIGNOFF PASS with 27 checks passed, the gate-level
+bench passed all its runs on both netlists, and the own checks all passed
+again. Mutants rose to 29 of 30 (96.7%) and 19 of 20 in control logic
+(95%); the two survivors are explained in ``tb/runs.txt``. Coverage stayed
+at 99.8% of lines and 98.9% of branches.

@@ -89,3 +89,12 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,475 cells
+   * - ``08_release_signoff`` (release)
+     - 67f3390
+     - whole sign-off from a clean checkout
+     - +18.0
+     - 0
+     - +2.6
+     - 0 (detailed)
+     - 0 judged
+     - 19,475 cells
