@@ -261,7 +261,7 @@ module engine_tb #(parameter int LANES = 6);
 
   initial begin
     int words;
-    if (!$value$plusargs("vectors=%s", dir)) dir = "/var/cache/fecht_dpd/h3/vec1";
+    if (!$value$plusargs("vectors=%s", dir)) $fatal(1, "engine_tb: give the vector folder with +vectors=DIR");
     void'($value$plusargs("link_fault=%d", link_fault));
     void'($value$plusargs("path=%d", path_sel));
     $readmemh({dir, "/obs.hex"}, obs_init);
