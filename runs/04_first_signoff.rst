@@ -65,7 +65,10 @@ The project's own checks on this layout, with sign-off's SPEF:
      - Result
    * - ``make gray-report``
      - every bus met: largest delay 292.8 ps (write) and 449.0 ps (read) at
-       SS, largest spread 56.6 ps (lane 1 write pointer, SS)
+       SS, largest spread 56.6 ps (lane 1 write pointer, SS). These delays
+       counted the launch clock's insertion delay, which the constraints'
+       maximum delay leaves out; the report was corrected later
+       (``doc/gray_report.rst``)
    * - ``make clock-report``, func
      - met: ``core_clk`` 339.4 ps insertion and 37.6 ps skew at SS, 228.4 and
        20.1 ps at FF; lane clocks at most 108.5 and 7.5 ps; ``pclk`` 74.5 and
