@@ -76,3 +76,8 @@ bench passed all its runs on both netlists, and the own checks all passed
 again. Mutants rose to 29 of 30 (96.7%) and 19 of 20 in control logic
 (95%); the two survivors are explained in ``tb/runs.txt``. Coverage stayed
 at 99.8% of lines and 98.9% of branches.
+
+The commits after 67f3390 up to the tag ``v1.0`` change only documents,
+run records, the latency page and a unit testbench that the build does not
+use. CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
+commit 8c53a08 in 19.5 minutes.
