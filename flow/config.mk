@@ -36,6 +36,23 @@ export PDN_TCL = $(FECHT_FLOW)pdn.tcl
 # The chains are stitched by location once the cells have their first
 # places.
 export POST_GLOBAL_PLACE_TCL = $(FECHT_FLOW)scan_stitch.tcl
+
+# Spare cells
+# Clusters of spares for metal-only fixes are placed after global placement
+# and before repair and legalization, at the reach of the plan, closer over
+# the logic most likely to change, and away from bins that placement has
+# filled.
+export PRE_RESIZE_TCL = $(FECHT_FLOW)spares.tcl
+export SPARE_REACH = 25
+export SPARE_FOCUS_REACH = 15
+export SPARE_PLACE_MARGIN = 2.5
+export SPARE_FULL_DENSITY = 0.85
+export SPARE_DENSITY_BIN = 5.4
+export SPARE_FOCUS = u_apb.* \
+	u_solve.state* u_solve.mode* u_solve.*count* u_solve.row* u_solve.col* u_solve.*index* u_solve.kk* \
+	u_solve.*_pipe* u_solve.commit* u_solve.access* u_solve.done u_solve.coef_valid u_solve.coef_ack u_solve.coef_err \
+	u_lane*.locked u_lane*.count* u_lane*.bad* u_lane*.aligned u_lane*.block_next* u_lane*.history* \
+	u_lane*.crc* u_lane*.received* u_deskew.*
 export POST_RESIZE_TCL = $(FECHT_FLOW)place_repair.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1

@@ -61,7 +61,7 @@ $(FLOORPLAN_LAYOUT): $(FLOW_RESULTS)/2_floorplan.odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # Place, repair and legalize
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 	$(FLOW_AFTER_SYNTH) do-place
 
 $(PLACED_LAYOUT): $(FLOW_RESULTS)/3_place.odb

@@ -293,12 +293,18 @@ foreach term [$block getBTerms] {
 result "supply pins" [expr {[dict keys $supply_layers] eq "M9"}] "supply pins on [dict keys $supply_layers]"
 
 # Scan flops in place of plain ones
+# The spare flops stay plain and out of the chains.
 set plain 0
 set scan 0
 set loose 0
+set spares 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF[HL]QNx[1-3]_} $master]} {
+  if {[string match eco_spare_* [$inst getName]]} {
+    if {[regexp {^(DFF|SDF)} $master]} {
+      incr spares
+    }
+  } elseif {[regexp {^DFF[HL]QNx[1-3]_} $master]} {
     incr plain
   } elseif {[regexp {^SDF[HL]x[1-4]_} $master]} {
     incr scan
@@ -310,7 +316,7 @@ foreach inst $cells {
   }
 }
 result "scan flops" [expr {$plain == 0 && $scan > 0 && $loose == 0}] \
-  "$scan scan flops, $plain plain flops with a scan twin, $loose loose SE or SI pins"
+  "$scan scan flops, $plain plain flops with a scan twin, $loose loose SE or SI pins, $spares spare flops"
 
 puts "check_floorplan: $failures failures"
 if {$failures} {

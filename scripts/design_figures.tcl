@@ -14,14 +14,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sort the instances by kind and threshold voltage
-set area [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
-set count [dict create cells 0 taps 0 macros 0 fill 0 LVT 0 RVT 0 SLVT 0 other 0]
+# Spares are counted apart from the function's cells.
+set area [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0 spares 0.0]
+set count [dict create cells 0 taps 0 macros 0 fill 0 spares 0 LVT 0 RVT 0 SLVT 0 other 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set size [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set kind macros
+  } elseif {[string match eco_spare_* [$inst getName]]} {
+    set kind spares
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set kind taps
   } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* $name]} {
@@ -45,7 +48,7 @@ foreach inst [$block getInsts] {
 # Work out the figures
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
+set used [expr {[dict get $area cells] + [dict get $area spares] + [dict get $area taps] + [dict get $area macros]}]
 set utilization [expr {100.0 * $used / $core_area}]
 set cells [dict get $count cells]
 if {$cells == 0} {
@@ -65,6 +68,8 @@ set figures [list \
   [list slvt_cells [dict get $count SLVT]] \
   [list other_cells [dict get $count other]] \
   [list slvt_pct [format %.2f $slvt_share]] \
+  [list spare_cells [dict get $count spares]] \
+  [list spare_area_um2 [format %.1f [dict get $area spares]]] \
   [list taps [dict get $count taps]] \
   [list macros [dict get $count macros]]]
 
