@@ -168,3 +168,10 @@ handoff-check-model-bad: $(HANDOFF)/lib/fecht_dpd_FF.lib $(HANDOFF)/fecht_dpd.le
 	@grep "^handoff_check_model: FAIL" $(HANDOFF_LOGS)/model_bad.log || \
 	  { echo "handoff-check-model-bad: FAIL the run stopped before comparing"; tail -5 $(HANDOFF_LOGS)/model_bad.log; exit 1; }
 	@echo "handoff-check-model-bad: PASS the fast model failed at SS, as it must"
+
+# Spare cells for metal-only fixes, from the delivered database
+handoff-views: $(HANDOFF)/fecht_dpd_spares.csv
+$(HANDOFF)/fecht_dpd_spares.csv: $(HANDOFF_CHECKS)/fecht_dpd.def scripts/spare_report.py flow/config.mk
+	@echo "handoff: spare list"
+	@python3 scripts/spare_report.py --def $< --lef $(HANDOFF_LEFS) --settings flow/config.mk --list $@ \
+	  > $(HANDOFF_LOGS)/spares.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/spares.log; rm -f $@; exit 1; }

@@ -29,9 +29,9 @@ CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
 .PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad loop-slack loop-slack-bad clock-report-bad
-.PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad
+.PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad spare-report spare-report-bad
 
-checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack
+checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack spare-report
 
 # Largest delay and spread of every Gray pointer bus, and its page for chip integration
 GRAY_DOC ?= doc/gray_report.rst
@@ -148,3 +148,20 @@ xprop-bad:
 	  $(call simulate_four_state,$(CHECKS_BUILD)/xprop_bad/files.f,xprop_tb,$(XPROP_SEED),+skip_reset=core); \
 	then echo "xprop-bad: FAIL the skipped reset passed"; exit 1; \
 	else echo "xprop-bad: PASS the skipped reset failed, as it must"; fi
+
+# Count the spares and measure their reach from every standard cell
+SPARE_LIST ?= $(CHECKS_BUILD)/spares/fecht_dpd_spares.csv
+SPARE_REPORT = python3 scripts/spare_report.py --lef $(CHECK_LEFS) --settings flow/config.mk
+spare-report:
+	@mkdir -p $(dir $(SPARE_LIST))
+	@$(SPARE_REPORT) --def $(CHECK_LAYOUT) --list $(SPARE_LIST)
+
+# Show the report failing on a layout with one cluster dropped
+spare-report-bad:
+	@mkdir -p $(CHECKS_BUILD)/spares_bad
+	@python3 tests/cases/spare_drop_cluster.py $(CHECK_LAYOUT) $(CHECKS_BUILD)/spares_bad/dropped.def
+	@if $(SPARE_REPORT) --def $(CHECKS_BUILD)/spares_bad/dropped.def > $(CHECKS_BUILD)/spares_bad/report.log 2>&1; then \
+	  echo "spare-report-bad: FAIL the dropped cluster passed"; exit 1; fi
+	@grep "^spare_report: FAIL .* from the nearest spare" $(CHECKS_BUILD)/spares_bad/report.log | head -3 || \
+	  { echo "spare-report-bad: FAIL the report stopped before measuring"; tail -5 $(CHECKS_BUILD)/spares_bad/report.log; exit 1; }
+	@echo "spare-report-bad: PASS the dropped cluster failed, as it must"
