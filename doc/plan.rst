@@ -1039,6 +1039,126 @@ each flop, and a chain of N flops delivers ``scan_in`` at ``scan_out``
 inverted N times. You can flush every chain of a netlist in simulation with
 ``make scan-flush``.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells in its base layers, so that a
+fault found after tape-out can be fixed by changing metal and vias alone.
+The spares are no part of the function. They are counted apart from the
+function's cells in every figure of this plan and of the README, and they
+are named ``eco_spare_<cluster>_<kind>_<n>``, where the cluster is ``b``
+(lattice), ``g`` (gap) or ``f`` (focus) with a number.
+
+Kinds
+~~~~~
+
+Every cluster holds the same thirteen cells, in three rows of about 2.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Serves
+   * - ``inv``, ``buf``
+     - ``INVx2``, ``BUFx2`` (LVT)
+     - a polarity fix, a delay or a stronger drive
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2`` (LVT)
+     - a missing enable, qualifier or clear term
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1`` (LVT)
+     - a compare, parity or CRC term, or a programmable inversion
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - a two-way select or a priority term in one gate
+   * - ``dff``
+     - ``DFFHQNx1`` (RVT)
+     - a new state bit that needs no scan
+   * - ``sdff``
+     - ``SDFHx1`` (RVT), the flow's scan flop
+     - a new state bit that must join a scan chain
+   * - ``low``
+     - ``TIELOx1`` (LVT)
+     - the cluster's tie, and a constant 0 for a fix
+
+The gates are LVT, so that a fix is as fast as the logic around it. The
+flops are the masters of the design's own registers. A cluster takes about
+6.5 um of row, 1.8 um2.
+
+Reach
+~~~~~
+
+Every standard cell must have a spare of each kind within 25 um, and every
+register of the logic most likely to change within 15 um. Distances are
+Manhattan, from a cell's centre to the spare's centre, because a fix's wire
+follows the routing grid. A spare at 25 um costs a fix at most 50 um of new
+wire, to the spare and back, which by the platform's wire values adds about
+9 fF and 7 ps of wire delay, under 2% of the ``core_clk`` period. The closer
+focus reach holds that wire to 30 um.
+
+The logic most likely to change is the APB registers and interrupt logic
+(``u_apb``), the solve unit's control registers (state, mode, counters,
+indices, pipeline flags, the commit and access registers and the
+coefficient handshake) and the lane status and deskew logic (lock,
+alignment, CRC and error counts of each lane, and ``u_deskew``). The
+patterns are ``SPARE_FOCUS`` in ``flow/config.mk``.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed by ``flow/spares.tcl``, a stage of the flow after
+global placement and before repair and legalization. It finds the rows, the
+macros' keep-outs, the taps and any blockage by query.
+
+1. A staggered lattice, rows of clusters one reach apart with every other
+   row offset by a reach, covers the plane with diamonds of the reach, the
+   sparsest pattern for a Manhattan distance. A lattice point on a macro
+   moves to the nearest free site within a reach.
+2. The rows are sampled every 2.16 um. Where a sample is still out of reach,
+   at the core's edges and around the macros, a further cluster is put where
+   it reaches most of the open samples, until none is left.
+3. The focus registers get further clusters the same way at the focus
+   reach.
+
+The stage spaces the clusters for 22.5 um and 12.5 um. The 2.5 um margin
+covers the row sampling (1.08 um) and a kind's offset from its cluster's
+middle (1.4 um at most). A cluster keeps out of any 5.4 um bin that global
+placement filled over 85%, because legalization would have to push the
+cells there aside, and the routes there are the most crowded. It never
+overlaps a tap. Its cells are placed firm, so that legalization moves the
+function's cells around them and the pattern stays as placed. Repair, the
+clock tree builder and the router treat them as placed cells.
+
+At the frozen outline the lattice gives 59 clusters, the edges and macros
+42 more, and the focus logic 19, that is 120 clusters of 1,560 cells, about
+1.3% of the block's standard cells and 0.4% of its core area. The count
+follows from the reach: each lattice cluster serves about 1,000 um2 of rows,
+and the macros cut the rows into many short pieces.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster, the flops' ``D``, ``SE``, ``SI`` and ``CLK``
+included, is tied to the cluster's ``TIELO``, and every output is left open.
+The logic spares, the tie and its net are ``dont_touch``, so that no repair
+sizes, buffers or removes them. The spare flops are not ``dont_touch``,
+because the tree builder stops on a flop that is. With their clock pins
+tied they are on no clock, and nothing else reaches them. They are placed
+after the chains are stitched, so they stay out of the scan chains, and the
+floorplan check counts them apart.
+
+A fix clocks a spare flop by cutting its ``CLK`` from the tie and joining it
+to the nearest leaf net of the right clock, which gains one clock pin of
+load. A new ``sdff`` can join a chain by cutting the chain between two
+neighbouring flops of the same clock, and otherwise keeps ``SE`` and ``SI``
+tied and stays outside the chains, which the fix must then state.
+
+``make spare-report`` counts the spares of each kind and measures the worst
+distance from any standard cell and from any focus register to the nearest
+spare of each kind. It fails over either reach. ``make handoff`` writes the
+list of spares (name, kind, cell, place) for chip integration.
+
 Layout results
 --------------
 
