@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fecht_dpd.toml
 BUILD := build
 
-.PHONY: all test vectors bench mutants signoff ci clean
+.PHONY: all test vectors bench mutants signoff signoff-record release ci clean
 
 all: test
 
@@ -31,12 +31,29 @@ mutants:
 test: bench mutants
 
 # Whole sign-off on the routed design, then the project's own checks
-signoff: final
+# The run compares its figures with runs/signoff.csv and fails on drift.
+# After a change that moves them, record them with signoff-record and say
+# in the run record why they moved.
+SIGNOFF_FLAGS ?=
+define signoff_and_checks
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) $(1) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_NETLIST=$(FINAL_NETLIST) \
 	  SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef || status=1; \
 	exit $$status
+endef
+
+signoff: final
+	$(call signoff_and_checks,$(SIGNOFF_FLAGS))
+
+signoff-record: final
+	$(call signoff_and_checks,--record)
+
+# Release run: the release bars, nothing open, the record compared
+# Run it from a clean checkout where the sign-off command finds the locked
+# limits, so that its lock check is judged.
+release: final
+	$(call signoff_and_checks,--release)
 
 # Everything that continuous integration runs
 ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad
