@@ -1,13 +1,31 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of ``fecht_dpd`` is the commit tagged ``v1.0``. From a clean
-checkout, ``make signoff`` rebuilds the block from the RTL to the GDS and
-gives SIGNOFF PASS, and every project check of ``make checks`` passes
-(``runs/08_release_signoff.rst``, which names the commits it was run on).
+Each release of ``fecht_dpd`` is a commit of the main branch. The
+repository holds no tags, so check a release out by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run record
+   * - 1.0
+     - cd7f2e1
+     - ``runs/08_release_signoff.rst``
+
+Release 1.0
+-----------
+
+Release 1.0 is commit cd7f2e1. ``make signoff`` rebuilt the block from the
+RTL to the GDS in clean checkouts of commits 4b4b94b and 67f3390 and gave
+SIGNOFF PASS both times, with the same layout and figures, and every
+project check of ``make checks`` passed (``runs/08_release_signoff.rst``).
+Commit cd7f2e1 differs from 67f3390 in documents, records and an unused
+unit testbench only.
 
 What it holds
--------------
+~~~~~~~~~~~~~
 
 - The RTL (``rtl/``), frozen at commit 239a6ba and changed since only for
   the three cases of the plan's second review (rows 15 to 17 of
@@ -22,7 +40,7 @@ What it holds
   (``doc/gray_report.rst``) and the hand-off views of ``make handoff``.
 
 Figures
--------
+~~~~~~~
 
 The README's target table gives every figure with its source. The main
 ones: setup slack +18.0 ps at SS, hold slack +2.6 ps at FF, ``core_clk``
@@ -32,7 +50,7 @@ iteration and 30 core cycles of lane-to-capture latency after every reset.
 Timing and power rest on the SRAMs' typical-only views and are estimates.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - Hold at FF has 2.6 ps in hand at the ``ref_data`` inputs, whose
   capturing registers are clocked late at the west edge. A top-level flat

@@ -77,7 +77,7 @@ again. Mutants rose to 29 of 30 (96.7%) and 19 of 20 in control logic
 (95%); the two survivors are explained in ``tb/runs.txt``. Coverage stayed
 at 99.8% of lines and 98.9% of branches.
 
-The commits after 67f3390 up to the tag ``v1.0`` change only documents,
+The commits after 67f3390 up to cd7f2e1, release 1.0, change only documents,
 run records, the latency page and a unit testbench that the build does not
 use. CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
 commit 8c53a08 in 19.5 minutes.
