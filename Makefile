@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fecht_dpd.toml
 BUILD := build
 
-.PHONY: all test vectors bench mutants signoff signoff-record release ci clean
+.PHONY: all test vectors bench mutants signoff signoff-record release ci ci-spares clean
 
 all: test
 
@@ -56,7 +56,11 @@ release: final
 	$(call signoff_and_checks,--release)
 
 # Everything that continuous integration runs
-ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad
+ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares
+
+# Spare report and its bad case on the routed layout
+ci-spares: final
+	$(MAKE) spare-report spare-report-bad CHECK_LAYOUT=$(FINAL_LAYOUT)
 
 clean:
 	rm -rf $(BUILD)/*
