@@ -123,6 +123,7 @@ images: $(PLACED_LAYOUT) $(FINAL_LAYOUT)
 	IMAGE_SHOWS=density LAYOUT=$(PLACED_LAYOUT) IMAGE=doc/images/fecht_dpd_placed.png $(LAYOUT_IMAGE)
 	IMAGE_SHOWS=wires LAYOUT=$(FINAL_LAYOUT) IMAGE=doc/images/fecht_dpd_routed.png $(LAYOUT_IMAGE)
 	IMAGE_SHOWS=clock LAYOUT=$(FINAL_LAYOUT) IMAGE=doc/images/fecht_dpd_clock.png $(LAYOUT_IMAGE)
+	$(SPARE_REPORT) --def $(FINAL_LAYOUT) --image doc/images/fecht_dpd_spares.png
 
 # Constraints and taps of the placed design
 early: $(PLACED_LAYOUT)

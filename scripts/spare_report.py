@@ -7,6 +7,9 @@ import gzip
 import re
 import sys
 
+import struct
+import zlib
+
 import numpy
 
 PREFIX = "eco_spare_"
@@ -93,12 +96,42 @@ def read_def(path):
     return components, pins
 
 
+def write_image(path, die, macros, clusters, width=360):
+    """Draw the macros and the spare clusters as a PNG."""
+    scale = width / die[0]
+    height = int(round(die[1] * scale))
+    picture = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+    picture[:, :] = (24, 24, 24)
+
+    def fill(x0, y0, x1, y1, colour):
+        left, right = int(x0 * scale), max(int(x0 * scale) + 1, int(x1 * scale))
+        top, bottom = height - max(int(y0 * scale) + 1, int(y1 * scale)), height - int(y0 * scale)
+        picture[max(0, top):bottom, max(0, left):right] = colour
+
+    for x0, y0, x1, y1 in macros:
+        fill(x0, y0, x1, y1, (110, 110, 120))
+    colours = {"b": (80, 200, 90), "g": (230, 200, 60), "f": (230, 70, 60)}
+    for role, x, y in clusters:
+        fill(x - 1.6, y - 1.6, x + 1.6, y + 1.6, colours.get(role, (255, 255, 255)))
+    rows = b"".join(b"\x00" + picture[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+
+    with open(path, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n")
+        image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        image.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        image.write(chunk(b"IEND", b""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--list", help="write the spare list here")
+    parser.add_argument("--image", help="draw the macros and clusters here")
     args = parser.parse_args()
 
     reach, focus_reach, focus = settings(args.settings)
@@ -108,6 +141,8 @@ def main():
 
     # Sort components into spares and function cells
     spares = {kind: [] for kind in FAMILIES}
+    macros = []
+    clusters = {}
     spare_rows = []
     cells = []
     focus_cells = []
@@ -117,6 +152,10 @@ def main():
             continue
         width, height = masters[master]["size"]
         centre = (x + width / 2, y + height / 2)
+        if masters[master]["class"] == "BLOCK":
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((x, y, x + width, y + height))
         if name.startswith(PREFIX):
             match = re.match(rf"{PREFIX}([a-z]\d+)_([a-z0-9]+)_(\d+)$", name)
             if not match or match.group(2) not in FAMILIES:
@@ -126,6 +165,7 @@ def main():
             if not master.startswith(FAMILIES[kind]):
                 fail(f"{name} is a {master}, not a {FAMILIES[kind]}*")
             spares[kind].append(centre)
+            clusters.setdefault(match.group(1), []).append(centre)
             spare_rows.append((name, kind, master, x, y, orient))
             continue
         if masters[master]["class"] != "CORE":
@@ -193,6 +233,15 @@ def main():
             for name, kind, master, x, y, orient in sorted(spare_rows):
                 listing.write(f"{name},{kind},{master},{x:.3f},{y:.3f},{orient}\n")
         print(f"spare_report: wrote {len(spare_rows)} spares to {args.list}")
+
+    # Draw the clusters
+    if args.image:
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", open(args.layout).read())
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.layout).read()).group(1))
+        middles = [(name[0], sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+                   for name, places in clusters.items()]
+        write_image(args.image, (int(die.group(3)) / units, int(die.group(4)) / units), macros, middles)
+        print(f"spare_report: drew {len(middles)} clusters in {args.image}")
 
     if failures:
         print(f"spare_report: FAIL {len(failures)} problems")
