@@ -7,6 +7,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Refer the port budgets to the routed tree
+# The SDC is read again on the final parasitics, as sign-off reads it, and
+# the SPEF once more behind it for the SDC's set_load.
+set ::clock_tree_built 1
+source $::env(FECHT_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
 # Report the worst paths and the slack of every clock
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -corner fast

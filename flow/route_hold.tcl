@@ -1,11 +1,31 @@
 # Routed hold repair
 
+# Time the routed wires at both corners
+# The router's extraction reaches its timer only through a SPEF, so the
+# file is written and read back. The SDC is then read again, to refer the
+# port budgets to the register nearest the mean arrival on the routed tree
+# rather than the one that the tree stage chose on placement estimates, and
+# the SPEF once more, because the SDC's set_load is timed wrongly until then.
+proc time_routed_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(FECHT_SDC)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Extract the routed wires
 # Hold repaired against global routes came out up to 23 ps short once the
 # wires were extracted, at input ports whose capturing registers sit late on
 # the tree. Those last misses are repaired here, on the routed design.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+time_routed_wires $spef
 report_worst_slack -min -digits 1
 
 # Hold every placed cell where it stands
@@ -51,6 +71,6 @@ puts "Routed hold repair: [dict size $touched] nets to route again"
 # Route the changed nets
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+time_routed_wires $spef
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
