@@ -33,7 +33,8 @@ HANDOFF_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	$(addprefix $(ASAP7_LEF)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef)
 
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/fecht_dpd_$(corner).spef)
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/fecht_dpd_$(corner).lib)
+HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(HANDOFF)/lib/fecht_dpd_$(mode)_$(corner).lib))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/fecht_dpd_$(mode).sdc)
 HANDOFF_VIEWS = $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/fecht_dpd.gds $(HANDOFF)/fecht_dpd.lef \
 	$(HANDOFF)/fecht_dpd.v $(HANDOFF)/fecht_dpd_pg.v $(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)
@@ -46,7 +47,7 @@ define handoff_run
 endef
 
 .PHONY: handoff handoff-views handoff-check handoff-check-pins handoff-check-model
-.PHONY: handoff-check-bad handoff-check-pins-bad handoff-check-model-bad handoff-source
+.PHONY: handoff-check-bad handoff-check-pins-bad handoff-check-model-bad handoff-check-model-static-bad handoff-source
 
 handoff: handoff-views handoff-check
 
@@ -89,12 +90,15 @@ $(HANDOFF)/spef/fecht_dpd_%.spef: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/sourc
 	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL_$*) HANDOFF_SPEF=$@)
 endif
 
-# Timing model of each corner in a session of its own, in the functional mode
-$(HANDOFF)/lib/fecht_dpd_%.lib: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/fecht_dpd_%.spef constraints/fecht_dpd.sdc \
+# Timing model of each mode and corner, each in a session of its own
+define handoff_liberty_rule
+$(HANDOFF)/lib/fecht_dpd_$(1)_%.lib: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/fecht_dpd_%.spef constraints/fecht_dpd.sdc \
 	flow/handoff_liberty.tcl flow/handoff_constraints.tcl
-	$(call handoff_run,flow/handoff_liberty.tcl,liberty_$*,HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
-	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=constraints/fecht_dpd.sdc \
-	  HANDOFF_FLOW=flow SIGNOFF_MODE=func HANDOFF_LIB=$@)
+	$$(call handoff_run,flow/handoff_liberty.tcl,liberty_$(1)_$$*,HANDOFF_ODB=$$< HANDOFF_SPEF=$$(word 2,$$^) \
+	  HANDOFF_CORNER=$$* HANDOFF_LIBS="$$(call handoff_libs,$$*)" HANDOFF_SDC=constraints/fecht_dpd.sdc \
+	  HANDOFF_FLOW=flow SIGNOFF_MODE=$(1) HANDOFF_LIB=$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_liberty_rule,$(mode))))
 
 # Constraints of each mode as the routed database holds them
 $(HANDOFF)/sdc/fecht_dpd_%.sdc: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/fecht_dpd_SS.spef $(HANDOFF)/spef/fecht_dpd_FF.spef \
@@ -105,7 +109,7 @@ $(HANDOFF)/sdc/fecht_dpd_%.sdc: $(HANDOFF)/fecht_dpd.odb $(HANDOFF)/spef/fecht_d
 
 handoff-check: handoff-check-pins handoff-check-model
 
-handoff-check-bad: handoff-check-pins-bad handoff-check-model-bad
+handoff-check-bad: handoff-check-pins-bad handoff-check-model-bad handoff-check-model-static-bad
 
 # Hold the abstract's pins to the netlists' ports
 HANDOFF_CHECK_PINS = HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" HANDOFF_NETLIST=$(HANDOFF)/fecht_dpd.v \
@@ -125,49 +129,79 @@ handoff-check-pins-bad: $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v $(HANDOF
 	    { echo "handoff-check-pins-bad: FAIL $$lef.lef stopped before comparing"; exit 1; }; \
 	  echo "handoff-check-pins-bad: PASS $$lef.lef failed, as it must"; done
 
-# Port figures of the flat layout at each corner
+# Port figures of the flat layout at each mode and corner
 # The layout is written from the delivered database, so that both agree.
+# In shift mode OpenSTA passes no rising edge through a clock gate whose SE
+# is held at 1, so flat timing there leaves the gated registers unclocked.
+# The shift ports below therefore end at registers outside the clock gates
+# (no core_clk chain has both ends there), and scan_en, held by case
+# analysis, must have no timing in either view ("-" for its clock).
 HANDOFF_TIMING_RUN = openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit flow/handoff_check_model.tcl
-HANDOFF_CHECK_PORTS = lane0_data[0] lane0_clk ref_data[0] core_clk release_pulse core_clk \
+HANDOFF_CHECK_PORTS_func = lane0_data[0] lane0_clk ref_data[0] core_clk release_pulse core_clk \
 	coef_valid core_clk prdata[0] pclk
+HANDOFF_CHECK_PORTS_shift = scan_in[9] core_clk scan_out[8] core_clk scan_in[11] lane0_clk scan_out[11] lane0_clk \
+	scan_in[15] pclk scan_out[15] pclk scan_en -
 HANDOFF_TOLERANCE = 5
-HANDOFF_TIMING_ENV = HANDOFF_FLOW=flow HANDOFF_SDC=constraints/fecht_dpd.sdc SIGNOFF_MODE=func \
-	HANDOFF_CHECK_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE)
+handoff_timing_env = HANDOFF_FLOW=flow HANDOFF_SDC=constraints/fecht_dpd.sdc SIGNOFF_MODE=$(1) \
+	HANDOFF_CHECK_PORTS="$(HANDOFF_CHECK_PORTS_$(1))" HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE)
 
 $(HANDOFF_CHECKS)/fecht_dpd.def: $(HANDOFF)/fecht_dpd.odb
 	$(call handoff_run,flow/write_def.tcl,def,LAYOUT_ODB=$< LAYOUT_DEF=$@)
 
-$(HANDOFF_CHECKS)/flat_%.txt: $(HANDOFF_CHECKS)/fecht_dpd.def $(HANDOFF)/spef/fecht_dpd_%.spef constraints/fecht_dpd.sdc \
+define handoff_flat_rule
+$(HANDOFF_CHECKS)/flat_$(1)_%.txt: $(HANDOFF_CHECKS)/fecht_dpd.def $(HANDOFF)/spef/fecht_dpd_%.spef constraints/fecht_dpd.sdc \
 	flow/handoff_check_model.tcl flow/handoff_constraints.tcl
-	@echo "handoff: flat port timing at $*"
-	@$(HANDOFF_TIMING_ENV) HANDOFF_ROLE=flat HANDOFF_CORNER=$* HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DEF=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_FIGURES=$@ \
-	  $(HANDOFF_TIMING_RUN) > $(HANDOFF_LOGS)/flat_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/flat_$*.log; rm -f $@; exit 1; }
+	@echo "handoff: flat port timing at $$* in $(1) mode"
+	@$$(call handoff_timing_env,$(1)) HANDOFF_ROLE=flat HANDOFF_CORNER=$$* HANDOFF_LEFS="$$(HANDOFF_LEFS)" \
+	  HANDOFF_LIBS="$$(call handoff_libs,$$*)" HANDOFF_DEF=$$< HANDOFF_SPEF=$$(word 2,$$^) HANDOFF_FIGURES=$$@ \
+	  $$(HANDOFF_TIMING_RUN) > $$(HANDOFF_LOGS)/flat_$(1)_$$*.log 2>&1 || \
+	  { tail -20 $$(HANDOFF_LOGS)/flat_$(1)_$$*.log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_flat_rule,$(mode))))
 
-# Compare each corner's model, read back, with the flat figures
-# $(call handoff_model_check,MODEL_CORNER,FLAT_CORNER)
-handoff_model_check = $(HANDOFF_TIMING_ENV) HANDOFF_ROLE=model HANDOFF_CORNER=$(2) \
+HANDOFF_FLAT_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(HANDOFF_CHECKS)/flat_$(mode)_$(corner).txt))
+
+# Compare each model, read back, with the flat figures of its mode
+# $(call handoff_model_check,MODE,MODEL_CORNER,FLAT_CORNER[,MODEL_FILE])
+handoff_model_check = $(call handoff_timing_env,$(1)) HANDOFF_ROLE=model HANDOFF_CORNER=$(3) \
 	HANDOFF_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(HANDOFF)/fecht_dpd.lef" \
-	HANDOFF_MODEL=$(HANDOFF)/lib/fecht_dpd_$(1).lib HANDOFF_LIBS="$(call handoff_libs,$(2))" \
-	HANDOFF_NETLIST=$(HANDOFF)/fecht_dpd.v HANDOFF_FLAT_FIGURES=$(HANDOFF_CHECKS)/flat_$(2).txt \
-	HANDOFF_FIGURES=$(HANDOFF_CHECKS)/model_$(1)_against_$(2).txt $(HANDOFF_TIMING_RUN)
+	HANDOFF_MODEL=$(or $(4),$(HANDOFF)/lib/fecht_dpd_$(1)_$(2).lib) HANDOFF_LIBS="$(call handoff_libs,$(3))" \
+	HANDOFF_NETLIST=$(HANDOFF)/fecht_dpd.v HANDOFF_FLAT_FIGURES=$(HANDOFF_CHECKS)/flat_$(1)_$(3).txt \
+	HANDOFF_FIGURES=$(HANDOFF_CHECKS)/model_$(if $(4),$(basename $(notdir $(4))),$(1)_$(2))_against_$(3).txt \
+	$(HANDOFF_TIMING_RUN)
 
-handoff-check-model: $(HANDOFF_LIBERTY) $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).txt)
-	@failed=0; for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_model_check,$${corner},$${corner}) > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 || failed=1; \
-	  grep "^handoff_check_model: " $(HANDOFF_LOGS)/model_$$corner.log || tail -5 $(HANDOFF_LOGS)/model_$$corner.log; done; \
+handoff-check-model: $(HANDOFF_LIBERTY) $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v $(HANDOFF_FLAT_FIGURES)
+	@failed=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  log=$(HANDOFF_LOGS)/model_$(mode)_$(corner).log; \
+	  $(call handoff_model_check,$(mode),$(corner),$(corner)) > $$log 2>&1 || failed=1; \
+	  grep "^handoff_check_model: " $$log || tail -5 $$log;)) \
 	if [ $$failed = 1 ]; then echo "handoff-check-model: FAIL"; exit 1; fi; echo "handoff-check-model: PASS"
 
-# Show the check failing when the fast model stands in for the slow one
-handoff-check-model-bad: $(HANDOFF)/lib/fecht_dpd_FF.lib $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v \
-	$(HANDOFF_CHECKS)/flat_SS.txt
+# Show the check failing in each mode when the fast model stands in for the slow one
+handoff-check-model-bad: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/lib/fecht_dpd_$(mode)_FF.lib \
+	$(HANDOFF_CHECKS)/flat_$(mode)_SS.txt) $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v
 	@mkdir -p $(HANDOFF_LOGS)
-	@if $(call handoff_model_check,FF,SS) > $(HANDOFF_LOGS)/model_bad.log 2>&1; then \
-	  echo "handoff-check-model-bad: FAIL the fast model passed at SS"; exit 1; fi
-	@grep "^handoff_check_model: FAIL" $(HANDOFF_LOGS)/model_bad.log || \
-	  { echo "handoff-check-model-bad: FAIL the run stopped before comparing"; tail -5 $(HANDOFF_LOGS)/model_bad.log; exit 1; }
-	@echo "handoff-check-model-bad: PASS the fast model failed at SS, as it must"
+	@$(foreach mode,$(HANDOFF_MODES), \
+	  log=$(HANDOFF_LOGS)/model_bad_$(mode).log; \
+	  if $(call handoff_model_check,$(mode),FF,SS) > $$log 2>&1; then \
+	    echo "handoff-check-model-bad: FAIL the fast $(mode) model passed at SS"; exit 1; fi; \
+	  grep "^handoff_check_model: FAIL" $$log || \
+	    { echo "handoff-check-model-bad: FAIL the $(mode) run stopped before comparing"; tail -5 $$log; exit 1; }; \
+	  echo "handoff-check-model-bad: PASS the fast $(mode) model failed at SS, as it must";) true
+
+# Show the check failing on a shift model with a setup arc at scan_en
+handoff-check-model-static-bad: $(HANDOFF)/lib/fecht_dpd_shift_SS.lib $(HANDOFF_CHECKS)/flat_shift_SS.txt \
+	$(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v
+	@mkdir -p $(HANDOFF_LOGS)
+	@sed -e '/pin("scan_en")/,/max_transition/{/max_transition/a timing() { related_pin : "core_clk" ; \
+	  timing_type : setup_rising ; rise_constraint(scalar) { values("10") ; } fall_constraint(scalar) { values("10") ; } }' \
+	  -e '}' $< > $(HANDOFF_CHECKS)/scan_en_timed.lib
+	@if $(call handoff_model_check,shift,SS,SS,$(HANDOFF_CHECKS)/scan_en_timed.lib) > $(HANDOFF_LOGS)/model_bad_static.log 2>&1; then \
+	  echo "handoff-check-model-static-bad: FAIL the timed scan_en passed"; exit 1; fi
+	@grep "^handoff_check_model: scan_en .* FAIL" $(HANDOFF_LOGS)/model_bad_static.log || \
+	  { echo "handoff-check-model-static-bad: FAIL scan_en was not the failing figure"; tail -5 $(HANDOFF_LOGS)/model_bad_static.log; exit 1; }
+	@echo "handoff-check-model-static-bad: PASS the timed scan_en failed, as it must"
 
 # Spare cells for metal-only fixes, from the delivered database
 handoff-views: $(HANDOFF)/fecht_dpd_spares.csv

@@ -2,8 +2,9 @@
 
 set role $::env(HANDOFF_ROLE)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(SIGNOFF_MODE)
 set figures_file $::env(HANDOFF_FIGURES)
-puts "handoff_check_model: $role timing at $corner"
+puts "handoff_check_model: $role timing at $corner in $mode mode"
 
 # Load the routed layout, or a one-instance netlist of the model
 # The netlist's ports are copied from the routed netlist, so that the
@@ -100,9 +101,33 @@ proc output_figure {port clock side} {
   return $worst
 }
 
+# Whether a port held by case analysis is timed at all
+# Flat, that is any path from or to it. In the model it is any arc of the
+# cell at that pin other than its wire, counted apart from the constraints,
+# so that a model written with the port free fails.
+proc static_figure {port} {
+  if {$::role eq "flat"} {
+    set paths [concat [find_timing_paths -from [get_ports $port] -path_delay min_max -group_path_count 1] \
+      [find_timing_paths -to [get_ports $port] -path_delay min_max -group_path_count 1]]
+    return [expr {[llength $paths] > 0}]
+  }
+  set pin [get_pins u_block/$port]
+  set arcs 0
+  foreach edge [concat [get_timing_edges -from $pin] [get_timing_edges -to $pin]] {
+    if {![string match "* wire" [get_property $edge full_name]]} {
+      incr arcs
+    }
+  }
+  return [expr {$arcs > 0}]
+}
+
 # Measure every named port
 set figures {}
 foreach {port clock} $::env(HANDOFF_CHECK_PORTS) {
+  if {$clock eq "-"} {
+    lappend figures [list $port - timed [static_figure $port]]
+    continue
+  }
   set direction [get_property [get_ports $port] direction]
   if {$direction eq "input"} {
     set names {setup max hold min}
@@ -118,6 +143,10 @@ foreach {port clock} $::env(HANDOFF_CHECK_PORTS) {
     }
     lappend figures [list $port $clock $name $value]
   }
+}
+
+if {![llength $figures]} {
+  error "handoff_check_model: no ports to measure in HANDOFF_CHECK_PORTS"
 }
 
 # Write the flat figures, or compare the model's with them
@@ -150,7 +179,7 @@ foreach figure $figures {
   set reference [dict get $flat "$port $clock $name"]
   set difference [expr {$value - $reference}]
   set result PASS
-  if {abs($difference) > $tolerance} {
+  if {abs($difference) > $tolerance || ($name eq "timed" && $difference != 0)} {
     set result FAIL
     incr failures
   }
@@ -160,7 +189,7 @@ foreach figure $figures {
 }
 close $output
 if {$failures} {
-  puts "handoff_check_model: FAIL $failures figures at $corner differ by more than $tolerance ps"
+  puts "handoff_check_model: FAIL $failures figures at $corner in $mode mode differ by more than $tolerance ps"
   exit 1
 }
-puts "handoff_check_model: PASS [llength $figures] figures at $corner within $tolerance ps"
+puts "handoff_check_model: PASS [llength $figures] figures at $corner in $mode mode within $tolerance ps"
