@@ -57,9 +57,7 @@ What stays open
   timing run should confirm it with the chip's own clock arrival at the
   block's pin.
 - The Liberty models leave out the crossing bounds (exceptions with
-  ``-to``). The shift model was compared with flat timing only at chain
-  ends outside the clock gates, and at ``scan_in[0]`` the model is 7.8 ps
-  from flat timing at SS (``doc/integration.rst``).
+  ``-to``), and only the functional mode has a model.
 - The testbench misses the mutants listed in ``tb/runs.txt`` with the
   reasons given there, and it shows the buffer fill check only through the
   link error and the coefficients not sent, not on the captured words.
