@@ -23,15 +23,8 @@ port's data launched 2.8 ps later than sign-off did.
 The routed hold repair in ``flow/route_hold.tcl`` never timed the routed
 wires either. The router's extraction reaches its timer only through a
 SPEF, so the repair found no parasitics and estimated them from the
-placement. Its log before the fix read:
-
-.. code-block:: text
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
-   worst slack min -41.5
-   [WARNING EST-0328] no estimated parasitics. They are estimated from the placement now.
-   [INFO RSZ-0046] Found 1 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 68 hold buffers.
+placement. Its log before the fix read a worst hold slack of -41.5 ps on
+those estimates, and the repair inserted 68 hold buffers for one endpoint.
 
 A router session on the released layout separated the two effects at
 ``ref_data[43]``:
@@ -116,7 +109,7 @@ The before figures of sign-off are those of the release run; the router's
 come from the final report of the flow (``make final``). The router's worst
 hold now lies within 0.2 ps of sign-off's, on the same two endpoints.
 
-Two differences remain. In a session with both corners the helper chooses
+Two differences remain. In a session with both corners ``at_mean_arrival`` chooses
 one register that lies nearest the mean at both corners, while sign-off
 reads each corner in a session of its own and chooses the nearest at each.
 At ``ref_data[9]`` the router's register is clocked 0.7 ps later at FF than
