@@ -85,6 +85,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FECHT_FLOW)global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FECHT_FLOW)route_hold.tcl
 export ROUTED_HOLD_MARGIN = 10
 
+# Routed setup recovery
+# Paths under 20 ps of setup slack in the router's own timing are sped up by
+# threshold swaps before the hold repair. The router read setup about 5 ps
+# lower than sign-off on the layouts with spares.
+export ROUTED_SETUP_MARGIN = 20
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FECHT_FLOW)upper_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FECHT_FLOW)final_report.tcl

@@ -28,6 +28,14 @@ set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
 time_routed_wires $spef
 report_worst_slack -min -digits 1
 
+# Recover setup by threshold swaps
+# A swap keeps the cell's footprint and pins, so no wire changes. The spare
+# cells took about 3 ps of setup slack at SS from the placement that the
+# block had without them.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint
+report_worst_slack -max -digits 1
+
 # Hold every placed cell where it stands
 set block [ord::get_db_block]
 set held {}
@@ -41,6 +49,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold and place the new buffers
+# The routing stage does not set the flow's barred cells, so they are set
+# above, to keep the weak xp hold cells out as every other repair does.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 detailed_placement
