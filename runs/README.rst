@@ -98,3 +98,30 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,475 cells
+   * - ``09_ref_data_hold``
+     - ecf2e9d
+     - sign-off slack on a rebuilt layout
+     - +18.0
+     - 0
+     - +17.7
+     - 0 (detailed)
+     - not run
+     - not measured
+   * - ``10_spares``
+     - c301e69
+     - nine sign-off checks, layout with spares
+     - +14.9
+     - 0
+     - +7.5
+     - 0 (detailed)
+     - not run
+     - not measured
+   * - ``10_spares`` (router)
+     - 72c2482
+     - GDS, router's own timing
+     - +20.0
+     - 0
+     - +10.2
+     - 0 (detailed)
+     - not run
+     - 19,567 cells and 212 spares
