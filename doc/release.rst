@@ -66,3 +66,50 @@ What stays open
   requires the master to be reset with the bus.
 - The sign-off DRC deck ran on 120 of the die's 600 windows, the draw of
   the default seed.
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 adds spare cells for metal-only fixes to release 1.0's RTL, which
+is unchanged. It has no commit yet, because no whole sign-off has judged a
+layout with spares.
+
+What it holds
+~~~~~~~~~~~~~
+
+- 120 clusters of 13 spare cells, placed by ``flow/spares.tcl`` after
+  global placement, within 25 um of every standard cell and 15 um of the
+  registers most likely to change (``doc/plan.rst``, Spare cells), and the
+  spare list in the hand-off views.
+- The routed hold repair timed on the routed wires with the port budgets
+  referred to the routed tree (``runs/09_ref_data_hold.rst``), the flow's
+  barred cells kept out of it, and a routed setup recovery by threshold
+  swaps (``runs/10_spares.rst``).
+- Shift-mode timing models at SS, TT and FF beside the functional ones.
+- ``make signoff`` compares its figures with ``runs/signoff.csv``,
+  ``make signoff-record`` records them, and ``make release`` runs the
+  release bars.
+
+What is still to run
+~~~~~~~~~~~~~~~~~~~~
+
+- ``make signoff-record`` on the layout with spares, whose record is then
+  committed, and ``make release`` from a clean checkout where the sign-off
+  command finds the locked limits. Only nine sign-off checks have run on a
+  layout with spares (commit c301e69), all passed.
+- The hand-off views, with the spare list and the shift models, have not
+  been built from a layout with spares.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The shift model was compared with flat timing only at chain ends outside
+  the clock gates, and at ``scan_in[0]`` the functional and shift models are
+  7.8 ps from flat timing at SS, over the check's 5 ps
+  (``doc/integration.rst``). The models leave out the crossing bounds.
+- 102 of the 128 ``ref_data`` capture registers hang below a clock buffer
+  that also drives four SRAM clock buffers, and arrive 16 ps late at SS
+  (``runs/09_ref_data_hold.rst``). Hold there is now repaired on the
+  routed wires.
+- The open items of release 1.0 on mutants, the APB master reset and the
+  DRC windows stand.
