@@ -818,6 +818,24 @@ The sketch shows the floorplan of ``runs/02_first_placement.rst`` at about
 their edges. T is the ``core_clk`` tap, which the trunk reaches on M7
 (``:``) and M6 (``.``).
 
+Port buffers
+~~~~~~~~~~~~
+
+Every signal port but the clocks and ``scan_en`` has a buffer of its own
+beside its pin, so that a chip's driver or load sees a short stub and one
+cell's pin, and the block's timing model holds no long wire lumped into a
+pin capacitance. Global placement pulls each port buffer toward the logic
+that it serves: before release 1.1 the buffers stood up to 134 um from their
+pins, and the ``ref_data`` and ``release_pulse`` figures of the timing model
+were 5 to 9 ps off flat timing. ``flow/port_buffers.tcl`` moves each
+buffer or inverter that stands alone on a port net to the nearest point of
+the core, after global placement, again after placement's timing repair,
+and again after the tree step's repairs, each of which can put a new cell
+on a port net; legalization then finds the nearest free site. The wire
+beyond the buffer is repaired as any other net. ``scan_en`` drives three
+cells directly (it is held by case analysis in both modes), ``paddr[1:0]``
+are not read, and the clock ports drive their trees.
+
 .. code-block:: text
 
                                                                north pins

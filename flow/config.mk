@@ -37,12 +37,13 @@ export PDN_TCL = $(FECHT_FLOW)pdn.tcl
 # places.
 export POST_GLOBAL_PLACE_TCL = $(FECHT_FLOW)scan_stitch.tcl
 
-# Spare cells
-# Clusters of spares for metal-only fixes are placed after global placement
-# and before repair and legalization, at the reach of the plan, closer over
-# the logic most likely to change, and away from bins that placement has
-# filled.
-export PRE_RESIZE_TCL = $(FECHT_FLOW)spares.tcl
+# Port buffers and spare cells
+# Each port's buffer is moved to its pin, so that the port net stays a stub
+# (flow/port_buffers.tcl). Clusters of spares for metal-only fixes are
+# placed after global placement and before repair and legalization, at the
+# reach of the plan, closer over the logic most likely to change, and away
+# from bins that placement has filled.
+export PRE_RESIZE_TCL = $(FECHT_FLOW)pre_resize.tcl
 export SPARE_REACH = 25
 export SPARE_FOCUS_REACH = 15
 export SPARE_PLACE_MARGIN = 2.5

@@ -314,6 +314,9 @@ while {[llength $front] > 0} {
   set front $next
 }
 puts "Scan enable: $strengthened drivers strengthened"
+
+# Bring the port buffers that repair and the slew mending added to their pins
+source $::env(FECHT_FLOW)port_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

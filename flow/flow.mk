@@ -61,7 +61,8 @@ $(FLOORPLAN_LAYOUT): $(FLOW_RESULTS)/2_floorplan.odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # Place, repair and legalize
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pre_resize.tcl flow/port_buffers.tcl \
+	flow/spares.tcl flow/place_repair.tcl
 	$(FLOW_AFTER_SYNTH) do-place
 
 $(PLACED_LAYOUT): $(FLOW_RESULTS)/3_place.odb
@@ -69,7 +70,7 @@ $(PLACED_LAYOUT): $(FLOW_RESULTS)/3_place.odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # Build the clock trees and repair timing against them
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_report.tcl \
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/port_buffers.tcl flow/clock_report.tcl \
 	flow/slack_report.tcl flow/vt_report.tcl tools/clock_tree_hook.tcl
 	$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
 

@@ -8,3 +8,6 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# Bring the port buffers that repair added back to their pins
+source [file join [file dirname [info script]] port_buffers.tcl]
