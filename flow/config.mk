@@ -47,6 +47,9 @@ export PRE_RESIZE_TCL = $(FECHT_FLOW)pre_resize.tcl
 export SPARE_REACH = 25
 export SPARE_FOCUS_REACH = 15
 export SPARE_PLACE_MARGIN = 2.5
+# Focus registers moved up to 3.1 um in legalization, after the spares are
+# placed, which left one 15.6 um from its nearest OR2 with the 2.5 um margin.
+export SPARE_FOCUS_MARGIN = 4.5
 export SPARE_FULL_DENSITY = 0.85
 export SPARE_DENSITY_BIN = 5.4
 export SPARE_FOCUS = u_apb.* \

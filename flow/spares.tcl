@@ -45,9 +45,10 @@ set cluster_width [tcl::mathfunc::max {*}$row_width]
 # Settings
 # Clusters are spaced for a reach under the plan's. The margin covers the
 # row sampling (1.08 um) and a kind's offset from its cluster's middle
-# (1.4 um at most).
+# (1.4 um at most). The focus margin also covers the focus registers'
+# moves in legalization, which comes after this stage.
 set reach [expr {round(($::env(SPARE_REACH) - $::env(SPARE_PLACE_MARGIN)) * $dbu)}]
-set focus_reach [expr {round(($::env(SPARE_FOCUS_REACH) - $::env(SPARE_PLACE_MARGIN)) * $dbu)}]
+set focus_reach [expr {round(($::env(SPARE_FOCUS_REACH) - $::env(SPARE_FOCUS_MARGIN)) * $dbu)}]
 set full_density $::env(SPARE_FULL_DENSITY)
 set bin [expr {round($::env(SPARE_DENSITY_BIN) * $dbu)}]
 set step [expr {round(2.16 * $dbu)}]
