@@ -1139,9 +1139,13 @@ macros' keep-outs, the taps and any blockage by query.
 3. The focus registers get further clusters the same way at the focus
    reach.
 
-The stage spaces the clusters for 22.5 um and 12.5 um. The 2.5 um margin
-covers the row sampling (1.08 um) and a kind's offset from its cluster's
-middle (1.4 um at most). A cluster keeps out of any 5.4 um bin that global
+The stage spaces the lattice and gap clusters for 22.5 um and the focus
+clusters for 10.5 um. The 2.5 um margin covers the row sampling (1.08 um)
+and a kind's offset from its cluster's middle (1.4 um at most). The focus
+margin is 4.5 um, because legalization, which comes after this stage, moves
+registers: in the layout of 222adb5 the focus registers moved by 0.5 um on
+average, and one moved 3.1 um, which with a 2.5 um margin left it 15.6 um
+from its nearest OR2. A cluster keeps out of any 5.4 um bin that global
 placement filled over 85%, because legalization would have to push the
 cells there aside, and the routes there are the most crowded. It never
 overlaps a tap. Its cells are placed firm, so that legalization moves the
@@ -1149,10 +1153,11 @@ function's cells around them and the pattern stays as placed. Repair, the
 clock tree builder and the router treat them as placed cells.
 
 At the frozen outline the lattice gives 59 clusters, the edges and macros
-42 more, and the focus logic 19, that is 120 clusters of 1,560 cells, about
-1.3% of the block's standard cells and 0.4% of its core area. The count
-follows from the reach: each lattice cluster serves about 1,000 um2 of rows,
-and the macros cut the rows into many short pieces.
+42 more, and the focus logic 28, that is 129 clusters of 1,677 cells, about
+1.4% of the block's standard cells and 0.4% of its core area (227.6 um2,
+``runs/11_release_1_1.rst``). The count follows from the reach: each
+lattice cluster serves about 1,000 um2 of rows, and the macros cut the rows
+into many short pieces.
 
 Ties and protection
 ~~~~~~~~~~~~~~~~~~~
