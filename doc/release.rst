@@ -13,6 +13,9 @@ repository holds no tags, so check a release out by its commit.
    * - 1.0
      - cd7f2e1
      - ``runs/08_release_signoff.rst``
+   * - 1.1
+     - 53d3807
+     - ``runs/11_release_1_1.rst``
 
 Release 1.0
 -----------
@@ -67,20 +70,29 @@ What stays open
 - The sign-off DRC deck ran on 120 of the die's 600 windows, the draw of
   the default seed.
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds spare cells for metal-only fixes to release 1.0's RTL, which
-is unchanged. It has no commit yet, because no whole sign-off has judged a
-layout with spares.
+Release 1.1 is commit 53d3807. ``make release`` rebuilt the block from the
+RTL to the GDS in a clean checkout of that commit, with the locked limits
+beside it, and gave SIGNOFF PASS under the release bars with 29 checks
+passed, the lock judged and the record compared with ``runs/signoff.csv``;
+every project check of ``make checks`` passed, the spare report included,
+and ``make handoff`` with its bad cases passed on that layout
+(``runs/11_release_1_1.rst``). Later commits change records and documents
+only. Release 1.0's RTL is unchanged.
 
 What it holds
 ~~~~~~~~~~~~~
 
-- 120 clusters of 13 spare cells, placed by ``flow/spares.tcl`` after
-  global placement, within 25 um of every standard cell and 15 um of the
-  registers most likely to change (``doc/plan.rst``, Spare cells), and the
-  spare list in the hand-off views.
+- 129 clusters of 13 spare cells (1,677 cells, 227.6 um2), placed by
+  ``flow/spares.tcl`` after global placement on a lattice, in the gaps
+  that it leaves, and over the logic most likely to change, within 25 um
+  of every standard cell and 15 um of the focus registers
+  (``doc/plan.rst``, Spare cells), and the spare list in the hand-off
+  views (``doc/integration.rst``).
+- Each port's buffer beside its pin (``flow/port_buffers.tcl``), so that
+  the timing models agree with flat timing at the ports.
 - The routed hold repair timed on the routed wires with the port budgets
   referred to the routed tree (``runs/09_ref_data_hold.rst``), the flow's
   barred cells kept out of it, and a routed setup recovery by threshold
@@ -90,26 +102,32 @@ What it holds
   ``make signoff-record`` records them, and ``make release`` runs the
   release bars.
 
-What is still to run
-~~~~~~~~~~~~~~~~~~~~
+Figures
+~~~~~~~
 
-- ``make signoff-record`` on the layout with spares, whose record is then
-  committed, and ``make release`` from a clean checkout where the sign-off
-  command finds the locked limits. Only nine sign-off checks have run on a
-  layout with spares (commit c301e69), all passed.
-- The hand-off views, with the spare list and the shift models, have not
-  been built from a layout with spares.
+The README's target table gives every figure with its source. The main
+ones: setup slack +16.5 ps at SS, hold slack +17.6 ps at FF, ``core_clk``
+skew 39.8 ps and insertion 335.3 ps at SS, static drop 1.42% at most,
+Gray buses at most 182.7 ps and 38.9 ps of spread, 145.3 mW, worst spare
+reach 23.2 um (12.9 um at the focus registers), 27,858 core cycles an
+iteration. Timing and power rest on the SRAMs' typical-only views and are
+estimates.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The shift model was compared with flat timing only at chain ends outside
-  the clock gates, and at ``scan_in[0]`` the functional and shift models are
-  7.8 ps from flat timing at SS, over the check's 5 ps
-  (``doc/integration.rst``). The models leave out the crossing bounds.
+- Setup at SS has 16.5 ps in hand, 1.5 ps less than in 1.0, at the
+  ``ref_data`` inputs: the router and sign-off differ by about 9 ps there,
+  and the hold repair pads these paths to +19 ps at FF against its 10 ps
+  aim (``runs/11_release_1_1.rst``).
+- DRC rule V1.S.4, which sign-off does not judge, has 29 markers in the
+  drawn windows at spare flops and OAI gates beside their tie cells' vias,
+  which 1.0 did not have. The deck ran on 120 of the die's 600 windows.
 - 102 of the 128 ``ref_data`` capture registers hang below a clock buffer
-  that also drives four SRAM clock buffers, and arrive 16 ps late at SS
-  (``runs/09_ref_data_hold.rst``). Hold there is now repaired on the
-  routed wires.
-- The open items of release 1.0 on mutants, the APB master reset and the
-  DRC windows stand.
+  that also drives four SRAM clock buffers, and arrive 16 ps late at SS,
+  as read on the layout of ``runs/09_ref_data_hold.rst``; this was not
+  read again on 1.1's layout.
+- The models leave out the crossing bounds (exceptions with ``-to``), and
+  do not cover the capture cycle of scan.
+- The testbench misses mutants 1 and 98 (``tb/runs.txt``); an APB master
+  that keeps its transfer through ``presetn`` can have one write run twice.

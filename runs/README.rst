@@ -125,3 +125,30 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - not run
      - 19,567 cells and 212 spares
+   * - ``11_release_1_1``
+     - 72c2482
+     - whole sign-off, layout with spares
+     - +24.3
+     - 0
+     - +14.1
+     - 0 (detailed)
+     - 0 judged
+     - 19,779 cells
+   * - ``11_release_1_1``
+     - 7d2e59f
+     - whole sign-off, port buffers at the pins, recorded
+     - +16.5
+     - 0
+     - +17.6
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
+   * - ``11_release_1_1`` (release)
+     - 53d3807
+     - release sign-off from a clean checkout
+     - +16.5
+     - 0
+     - +17.6
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
