@@ -79,8 +79,10 @@ beside it, and gave SIGNOFF PASS under the release bars with 29 checks
 passed, the lock judged and the record compared with ``runs/signoff.csv``;
 every project check of ``make checks`` passed, the spare report included,
 and ``make handoff`` with its bad cases passed on that layout
-(``runs/11_release_1_1.rst``). Later commits change records and documents
-only. Release 1.0's RTL is unchanged.
+(``runs/11_release_1_1.rst``). Commit e8bfe89 adds the run record and
+the documents' figures, and ``make release`` from a clean checkout of it
+gave the same verdict, figures and layout; later commits change records
+and documents only. Release 1.0's RTL is unchanged.
 
 What it holds
 ~~~~~~~~~~~~~

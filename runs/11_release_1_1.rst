@@ -223,6 +223,19 @@ clock table in ``doc/integration.rst`` comes from
 ``scripts/clock_report.tcl`` at ``CORNER=TT`` with the run's TT parasitics
 (``core_clk`` 264.1 ps insertion, 29.8 ps skew).
 
+Release run of the documents' commit (e8bfe89)
+----------------------------------------------
+
+Commit e8bfe89 adds this record and takes the documents' figures from the
+run above; it changes no build input. ``make release TOOL_THREADS=4
+FLOW_THREADS=4`` from a clean checkout of it, with the locked limits beside
+it, gave the same verdict, ``SIGNOFF PASS fecht_dpd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, with the record
+compared and every own check passing, in 86 minutes while continuous
+integration ran beside it. Its final DEF equals, byte for byte, that of the
+run from 53d3807, and its recorded figures are the same. Later commits
+change this record and the release page only.
+
 What stays open
 ---------------
 

@@ -152,3 +152,12 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,780 cells
+   * - ``11_release_1_1`` (release)
+     - e8bfe89
+     - release sign-off from a clean checkout, documents' commit
+     - +16.5
+     - 0
+     - +17.6
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
