@@ -191,13 +191,14 @@ undefined until each reset has taken effect.
      - blocks count toward lock from the first edge out of reset
    * - ``prdata``, ``pready``, ``pslverr``, ``irq`` (``presetn``)
      - the bridge still ends an access, and opens a transfer whose setup
-       phase it samples at these edges. The core carries it out and its
-       answer is discarded.
+       phase it samples at these edges. The core carries it out.
      - low
      - the bridge opens no transfer before the first edge out of reset. A
        transfer whose setup phase is sampled earlier is opened at that edge,
        with one more wait state for each edge between its setup phase and
-       that edge.
+       that edge. A transfer that was sent to the core before the reset and
+       that the master still holds is answered at that edge with
+       ``pslverr`` (see *APB reset during a transfer*).
 
 Coefficient port
 ~~~~~~~~~~~~~~~~
@@ -286,6 +287,69 @@ fourth ``pclk`` edge after ``core_rst_n`` falls.
 
 A read of a reserved bit returns 0, and a write to it is ignored. A write
 to a read-only register is ignored and ends without error.
+
+APB reset during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``presetn`` resets the slave's side of the bus only. The master need not be
+reset with it: a ``presetn`` pulse of at least the minimum length (20 ns)
+may start and end at any ``pclk`` edge of a transfer while the master holds
+``psel``, ``penable``, ``paddr``, ``pwrite`` and ``pwdata`` as they were and
+waits for ``pready``. The slave then keeps three rules:
+
+* no transfer takes effect twice. No register write, ``START``, microcode
+  write or read with a side effect (``UC_DATA_HI`` steps ``UC_ADDR``) runs
+  again after the reset,
+* the master gets exactly one ``pready`` for every transfer, a held one
+  included,
+* a transfer whose setup phase comes after the reset has ended, or that a
+  master reset with the bus starts afresh, behaves as without the reset.
+
+The outcome of a held transfer follows from the edge at which its setup
+phase is sampled (edge S) and from the edge at which its answer would have
+come (edge A, two or three edges after S). Edges are numbered as in
+*Reset*, from the first ``pclk`` edge after ``presetn`` falls (edge 1); the
+reset values hold from edge 3, and the first edge out of reset is the fifth
+after ``presetn`` rises (edge R). Where ``presetn`` changes within a setup or
+recovery time of a ``pclk`` edge, each case can move by one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup phase (S) and answer (A)
+     - Took effect
+     - ``pready``
+     - ``pslverr``, ``prdata``
+   * - A at edge 2 or earlier
+     - once
+     - at A, before the reset takes effect
+     - as without the reset
+   * - S at edge 1 or earlier, A at edge 3 or later
+     - once
+     - at R
+     - 1, 0
+   * - S at edge 2
+     - once or not at all
+     - at R
+     - 1, 0
+   * - S from edge 3 to the last edge before R
+     - once, after the reset
+     - two or three edges after R
+     - as without the reset
+   * - S at R or later
+     - once
+     - as without the reset
+     - as without the reset
+
+The ``pready`` column gives the edge at which ``pready`` rises, and the
+master samples it at the next edge. A transfer answered with ``pslverr`` in
+the second and third rows may have run: a write may have changed its
+register, a ``START`` may have begun an iteration, and a ``UC_DATA_HI``
+access may have stepped ``UC_ADDR``. Read the register back, or
+``STATUS.BUSY`` after a ``START``, before you repeat such a transfer.
+``ID``, and every access while the core is in reset, are answered by the
+bridge alone and have no effect: at S outside the reset, and at R for an S
+inside it.
 
 Register map
 ------------
@@ -605,6 +669,7 @@ Where requests meet
        starts fails and is dropped. After the reset see "APB access".
    * - APB access
      - the access and an APB reset
-     - the APB master is reset too. An access that the core had already
-       taken is finished there and its answer is discarded. One that it had
-       not yet taken is dropped.
+     - the access takes effect at most once and gets exactly one ``pready``,
+       whether or not the master is reset with the bus (see *APB reset
+       during a transfer*). A master that is reset with the bus drops the
+       access, and its answer is discarded.

@@ -44,6 +44,19 @@ the bridge still waits two ``pclk`` edges in its reset synchronizer. To keep
 that transfer, the bridge also opens a transfer in the access phase when it
 missed the setup phase, which adds one wait state.
 
+A master that is not reset with ``presetn`` holds its transfer across the
+reset, and the bridge must then not open it a second time. The register
+``held`` marks a transfer from the edge after its request until the master
+leaves the access phase (``held`` = ``pending`` or ``held`` and
+``penable``). It has no reset, because the APB reset must leave it, and
+every transfer clears it in its setup phase, the first after power-up
+included. An access phase that finds ``held`` set (``replay``) opens no
+transfer. If nothing is pending and ``pready`` is low, which happens only
+after an APB reset has cleared a pending request, the bridge answers it at
+once with ``pslverr`` and leaves ``prdata`` at its reset value of 0. The
+interface's section *APB reset during a transfer* gives the outcome for
+each edge of the reset.
+
 Register block
 --------------
 
@@ -150,8 +163,9 @@ is never executed or taken as an answer.
        without an answer, and follows ``req_toggle``. ``ack_toggle`` keeps
        its level, so no false answer is sent.
    * - ``presetn``
-     - clears its state and ``pready``. ``req_toggle`` keeps its level, so
-       no false request is sent.
+     - clears its state and ``pready``. ``req_toggle`` and ``held`` keep
+       their levels, so no false request is sent and a held transfer is not
+       sent again.
      - sees it three ``core_clk`` edges later and follows ``req_toggle``
        from then on. A command already accepted runs to its end, and its
        answer finds nothing pending. ``ack_toggle`` is cleared to zero.
