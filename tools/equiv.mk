@@ -15,8 +15,12 @@ EQUIV_REMOVED_PORT = scan_out
 
 # Repeat the synthesis with its inner stages, which guide the search
 # The wrapper sources the flow's own script, so the options stay the same.
+# A metal-only change keeps the netlist of the base RTL, so its stages
+# come from that RTL (EQUIV_STAGE_FILES), not from the patched one.
+EQUIV_STAGE_FILES ?= $(RTL_FILES)
 $(EQUIV_HINTS): GATESYN := EQUIV_STAGES=$(abspath $(dir $(EQUIV_HINTS))) $(GATESYN) tools/equiv/stages.tcl
-$(EQUIV_HINTS): $(RTL_FILES) constraints/fecht_dpd.sdc tools/synth.tcl tools/equiv/stages.tcl
+$(EQUIV_HINTS): override RTL_FILES := $(EQUIV_STAGE_FILES)
+$(EQUIV_HINTS): $(EQUIV_STAGE_FILES) constraints/fecht_dpd.sdc tools/synth.tcl tools/equiv/stages.tcl
 	@echo "Equivalence: synthesis with stages into $(dir $@)"
 	@rm -rf $(dir $@)
 	$(call synthesize,$(EQUIV_BUILD)/synth/fecht_dpd.v,$(EQUIV_BUILD)/synth)
