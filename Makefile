@@ -12,6 +12,7 @@ all: test
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include tb/latency.mk
@@ -30,33 +31,40 @@ mutants:
 
 test: bench mutants
 
-# Whole sign-off on the routed design, then the project's own checks
-# The run compares its figures with runs/signoff.csv and fails on drift.
-# After a change that moves them, record them with signoff-record and say
-# in the run record why they moved.
+# Whole sign-off of the released design, then the project's own checks
+# Release 1.2 is a metal-only ECO on release 1.1's routed database, so
+# signoff, signoff-record and release judge the ECO's configuration and
+# layout. The run compares its figures with runs/signoff.csv and fails on
+# drift. After a change that moves them, record them with signoff-record
+# and say in the run record why they moved.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT = $(BUILD)/signoff/full
 define signoff_and_checks
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(TOOL_THREADS) $(1) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_NETLIST=$(FINAL_NETLIST) \
-	  SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef || status=1; \
+	$(SIGNOFF) run $(2) -j $(TOOL_THREADS) $(1) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks CHECK_LAYOUT=$(3) CHECK_NETLIST=$(4) RTL_FILES="$(5)" \
+	  SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	exit $$status
 endef
 
-signoff: final
-	$(call signoff_and_checks,$(SIGNOFF_FLAGS))
+signoff: eco eco-source
+	$(call signoff_and_checks,$(SIGNOFF_FLAGS),$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES))
 
-signoff-record: final
-	$(call signoff_and_checks,--record)
+signoff-record: eco eco-source
+	$(call signoff_and_checks,--record,$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES))
 
 # Release run: the release bars, nothing open, the record compared
 # Run it from a clean checkout where the sign-off command finds the locked
 # limits, so that its lock check is judged.
-release: final
-	$(call signoff_and_checks,--release)
+release: eco eco-source
+	$(call signoff_and_checks,--release,$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES))
+
+# Whole sign-off of release 1.1's layout, the ECO's start
+signoff-base: final
+	$(call signoff_and_checks,$(SIGNOFF_FLAGS),$(CONFIG),$(FINAL_LAYOUT),$(FINAL_NETLIST),$(RTL_FILES))
 
 # Everything that continuous integration runs
-ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares
+ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares eco-ci
 
 # Spare report and its bad case on the routed layout
 ci-spares: final

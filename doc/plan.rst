@@ -1182,37 +1182,82 @@ distance from any standard cell and from any focus register to the nearest
 spare of each kind. It fails over either reach. ``make handoff`` writes the
 list of spares (name, kind, cell, place) for chip integration.
 
-Layout results
---------------
+Metal-only fixes
+~~~~~~~~~~~~~~~~
 
-The flow at commit 0f09f6d (``make flow-ci``) gave the figures below. They
-come from the router's own extraction and timer, not from sign-off, and
-they rest on the typical SRAM views, so they are estimates.
+A fix after tape-out starts from the released routed database, which make
+rebuilds from the release's unchanged RTL and scripts. The build compares
+the rebuilt final DEF with the digest in ``doc/release.rst`` and stops on
+any difference. The RTL change and any testbench change are patches in
+``eco/``, which make applies to a copy (``build/eco/source``), and the
+patched RTL is synthesized as the base was, for the equivalence proof. The
+fix itself is a script on the routed database that rewires spares: it moves
+pins from the ties to the function's nets, takes the wires off every net
+whose pins changed, and routes those nets again on M2 to M7. No cell is
+added, removed, resized or moved, so the base layers and the grid on M1,
+M8 and M9 stay as released.
+
+A spare flop that a fix uses is clocked from the leaf net of the clock tree
+that drives the registers it works with, and keeps its place. A
+``DFFHQNx1`` stays outside the scan chains. An ``sdff`` joins a chain only
+where a fix cuts the chain between two neighbouring flops of the same
+clock. Either way the fix states which it did.
+
+Once spares are used, ``make spare-report`` counts them apart from the free
+ones and measures the reach over the free spares only. The reach of 25 um
+must hold after every fix, because it is what the next fix relies on. The
+focus reach of 15 um holds for the base layers. After a fix it holds for
+the kinds that the fix left free near the focus registers, and the report
+gives the worst figure of every kind that the fix used.
+
+The fix of release 1.2 (APB held transfer)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix adds the bridge's ``held`` register and its three terms
+(:doc:`units/50_apb`). It maps onto nine spares, all but one in the focus
+cluster ``f108`` beside the bridge's setup gate.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Result
-     - Target
-   * - Worst setup slack at SS
-     - +20.5 ps
-     - 0 or more
-   * - Worst hold slack at FF
-     - +14.2 ps
-     - 0 or more
-   * - Router DRC violations
-     - 0
-     - 0
-   * - ``core_clk`` insertion and skew at SS
-     - 321 ps, 48 ps
-     - 380 ps, 60 ps
-   * - ``core_clk`` insertion and skew at FF
-     - 215 ps, 27 ps
-     - 380 ps, 60 ps
-   * - SLVT share of the logic cells
-     - 4.4%
-     - 32% at most
+   * - Spare
+     - Serves
+   * - ``eco_spare_f108_dff_1``
+     - ``held``, clocked from ``clknet_leaf_1_pclk``, the leaf net of the
+       bridge's registers; outside the scan chains
+   * - ``eco_spare_f108_inv_1``
+     - ``held`` from the flop's ``QN``
+   * - ``eco_spare_f108_nand2_1``
+     - ``replay`` inverted, from ``held`` and ``penable``
+   * - ``eco_spare_f108_oai21_1``
+     - the next ``held``, ``pending`` or ``replay`` (one input left on the
+       tie)
+   * - ``eco_spare_f108_and2_1``
+     - ``setup`` gated by ``replay``, into the existing setup inverter
+   * - ``eco_spare_f108_aoi21_1``, ``eco_spare_f108_nor2_1``
+     - the answer to a replayed access, the setup term and the bridge's
+       reset (one input left on the tie)
+   * - ``eco_spare_f108_or2_1``, ``eco_spare_f103_or2_1``
+     - the answer into the ``pready`` and ``pslverr`` registers
+
+The fix touches 18 nets: nine new ones, the seven function nets that gain
+or lose a pin (``penable``'s buffer output, ``pending``, the bridge reset,
+the old setup term, the old ``pready`` and ``pslverr`` next states and the
+``pclk`` leaf net) and two cluster ties. The router may rip up a
+neighbouring net where a new wire needs its track, so the estimate is
+twice the touched nets and more than 40 rerouted nets must be explained.
+``held`` is not in a chain, so a scan test cannot set or observe it; its
+stuck-at faults are tested only by the functional testbench.
+
+Layout results
+--------------
+
+The README's target table gives the signed-off figures of the latest
+release, each with the run and the check that measured it, and
+``doc/release.rst`` gives the main figures of every release. The targets
+that the layout must meet are stated in this plan where they are derived:
+clock trees in *Clock trees*, the SLVT share in *Threshold voltages*, and
+the outline in *Floorplan*.
 
 Unit sections
 -------------

@@ -84,6 +84,14 @@ the documents' figures, and ``make release`` from a clean checkout of it
 gave the same verdict, figures and layout; later commits change records
 and documents only. Release 1.0's RTL is unchanged.
 
+Release 1.1's final DEF (``build/flow/final/fecht_dpd.def``) has this
+SHA-256 digest, and every metal-only change starts from a database whose
+DEF has it:
+
+.. code-block:: text
+
+   release 1.1 final DEF sha256 cf42a9f29a2ecccbe767dd430a82c052a107456a6a86d279875ddf64231a0f54
+
 What it holds
 ~~~~~~~~~~~~~
 

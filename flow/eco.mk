@@ -1,0 +1,105 @@
+# Metal-only ECO on release 1.1's routed database
+
+ECO_BUILD = $(BUILD)/eco
+ECO_VARIANT = eco1
+ECO_CONFIG := signoff/fecht_dpd_eco1.toml
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_NETLIST = $(ECO_BUILD)/synth/fecht_dpd.v
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/fecht_dpd/$(ECO_VARIANT)
+ECO_LAYOUT = $(ECO_BUILD)/final/fecht_dpd.def
+ECO_GDS = $(ECO_BUILD)/final/fecht_dpd.gds
+ECO_NETLIST = $(ECO_BUILD)/final/fecht_dpd.v
+ECO_START_DIGEST = doc/release.rst
+
+.PHONY: eco-source eco-synth eco-start eco-start-bad eco eco-equiv eco-bench eco-ci
+
+# Copy the RTL, the bench and the design file, and apply the patches
+# The design file's paths then lead to the patched copies.
+$(ECO_SOURCE)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' $@
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# Synthesize the patched RTL as the base was
+$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/design.json constraints/fecht_dpd.sdc tools/synth.tcl
+	$(call synthesize,$@,$(ECO_BUILD)/synth)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Check that the rebuilt start is release 1.1's
+CHECK_START = $(PYTHON) scripts/check_start.py --record $(ECO_START_DIGEST) --release 1.1
+eco-start: $(FINAL_LAYOUT)
+	$(CHECK_START) --def $(FINAL_LAYOUT)
+
+# Show the start check failing on a start with one cell moved one site
+eco-start-bad: $(FINAL_LAYOUT)
+	@mkdir -p $(ECO_BUILD)
+	awk 'BEGIN { moved = 0 } \
+	  /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && match($$0, /\+ PLACED \( [0-9]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), part, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " part[4] + 54 " " substr($$0, RSTART + RLENGTH); moved = 1 } \
+	  { print }' $(FINAL_LAYOUT) > $(ECO_BUILD)/start_moved.def
+	@cmp -s $(FINAL_LAYOUT) $(ECO_BUILD)/start_moved.def && { echo "eco-start-bad: no cell was moved"; exit 1; } || true
+	@diff $(FINAL_LAYOUT) $(ECO_BUILD)/start_moved.def | head -4
+	@if $(CHECK_START) --def $(ECO_BUILD)/start_moved.def; then \
+	  echo "eco-start-bad: the moved start passed"; exit 1; \
+	else echo "eco-start-bad: the moved start failed, as it must"; fi
+
+# Start from release 1.1's routed database, once its DEF is confirmed
+$(ECO_RESULTS)/6_0_start.odb: $(FLOW_RESULTS)/6_final.def
+	$(CHECK_START) --def $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $@
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+
+# Rewire the spares and route the touched nets
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_start.odb flow/eco_apb_held.tcl
+	rm -f $@
+	$(FLOW_AFTER_SYNTH) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_apb_held.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	@test -f $@ || { echo "eco: no database written"; exit 1; }
+	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# Extract, report and write the ECO's layout and its GDS
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/upper_layer_rc.tcl flow/final_report.tcl \
+	flow/clock_report.tcl flow/slack_report.tcl flow/vt_report.tcl
+	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_AFTER_SYNTH) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(FLOW_AFTER_SYNTH) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+$(ECO_LAYOUT): $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_GDS): $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_NETLIST): $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+eco: $(ECO_LAYOUT) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
+
+# Prove the ECO's netlist equal to the patched RTL
+# The search follows the stages of the base RTL's synthesis, whose netlist
+# the ECO keeps.
+eco-equiv: $(ECO_NETLIST) $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv \
+	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGE_FILES="$(RTL_FILES)"
+
+# Bench, design and lock checks on the patched RTL
+eco-bench: $(ECO_SOURCE)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
+# The ECO's part of continuous integration
+eco-ci: eco-start-bad eco eco-bench eco-equiv
