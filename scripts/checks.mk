@@ -119,7 +119,8 @@ scan-flush-bad:
 	else echo "scan-flush-bad: PASS the broken chain failed, as it must"; fi
 
 # No control output unknown after every reset
-XPROP_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/xprop/xprop_tb.sv
+CHECK_RTL_FILES ?= $(RTL_FILES)
+XPROP_RTL_FILES = $(CHECK_RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/xprop/xprop_tb.sv
 XPROP_FILES ?= $(XPROP_RTL_FILES)
 XPROP_SEED ?= 1
 xprop:
@@ -162,6 +163,28 @@ spare-report-bad:
 	@python3 tests/cases/spare_drop_cluster.py $(CHECK_LAYOUT) $(CHECKS_BUILD)/spares_bad/dropped.def
 	@if $(SPARE_REPORT) --def $(CHECKS_BUILD)/spares_bad/dropped.def > $(CHECKS_BUILD)/spares_bad/report.log 2>&1; then \
 	  echo "spare-report-bad: FAIL the dropped cluster passed"; exit 1; fi
-	@grep "^spare_report: FAIL .* from the nearest spare" $(CHECKS_BUILD)/spares_bad/report.log | head -3 || \
+	@grep -m 3 "^spare_report: FAIL .* from the nearest spare" $(CHECKS_BUILD)/spares_bad/report.log || \
 	  { echo "spare-report-bad: FAIL the report stopped before measuring"; tail -5 $(CHECKS_BUILD)/spares_bad/report.log; exit 1; }
 	@echo "spare-report-bad: PASS the dropped cluster failed, as it must"
+
+.PHONY: gds-layers gds-layers-bad
+
+# Layers that differ between two GDS files, with cells and placed instances held equal
+GDS_BEFORE ?=
+GDS_AFTER ?=
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+GDS_LAYERS = $(GDS_PYTHON) scripts/gds_layers.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+gds-layers:
+	@test -n "$(GDS_BEFORE)" -a -n "$(GDS_AFTER)" || { echo "gds-layers: FAIL set GDS_BEFORE and GDS_AFTER"; exit 1; }
+	@$(GDS_LAYERS) $(GDS_BEFORE) $(GDS_AFTER)
+
+# Show the comparison failing on a copy of GDS_AFTER with one placed cell moved by a site
+gds-layers-bad:
+	@test -n "$(GDS_AFTER)" || { echo "gds-layers-bad: FAIL set GDS_AFTER"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/gds_bad
+	@$(GDS_PYTHON) tests/cases/gds_move_instance.py $(GDS_AFTER) $(CHECKS_BUILD)/gds_bad/moved.gds
+	@if $(GDS_LAYERS) $(GDS_AFTER) $(CHECKS_BUILD)/gds_bad/moved.gds > $(CHECKS_BUILD)/gds_bad/report.log 2>&1; then \
+	  echo "gds-layers-bad: FAIL the moved instance passed"; exit 1; fi
+	@grep "^gds_layers: FAIL instance of .* is only in the second" $(CHECKS_BUILD)/gds_bad/report.log || \
+	  { echo "gds-layers-bad: FAIL the comparison stopped before the instances"; tail -5 $(CHECKS_BUILD)/gds_bad/report.log; exit 1; }
+	@echo "gds-layers-bad: PASS the moved instance failed, as it must"
