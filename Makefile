@@ -42,22 +42,22 @@ SIGNOFF_OUT = $(BUILD)/signoff/full
 define signoff_and_checks
 	@status=0; \
 	$(SIGNOFF) run $(2) -j $(TOOL_THREADS) $(1) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks CHECK_LAYOUT=$(3) CHECK_NETLIST=$(4) RTL_FILES="$(5)" \
+	$(MAKE) -k checks $(6) CHECK_LAYOUT=$(3) CHECK_NETLIST=$(4) CHECK_RTL_FILES="$(5)" \
 	  SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	exit $$status
 endef
 
 signoff: eco eco-source
-	$(call signoff_and_checks,$(SIGNOFF_FLAGS),$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES))
+	$(call signoff_and_checks,$(SIGNOFF_FLAGS),$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES),eco-masks)
 
 signoff-record: eco eco-source
-	$(call signoff_and_checks,--record,$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES))
+	$(call signoff_and_checks,--record,$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES),eco-masks)
 
 # Release run: the release bars, nothing open, the record compared
 # Run it from a clean checkout where the sign-off command finds the locked
 # limits, so that its lock check is judged.
 release: eco eco-source
-	$(call signoff_and_checks,--release,$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES))
+	$(call signoff_and_checks,--release,$(ECO_CONFIG),$(ECO_LAYOUT),$(ECO_NETLIST),$(ECO_RTL_FILES),eco-masks)
 
 # Whole sign-off of release 1.1's layout, the ECO's start
 signoff-base: final

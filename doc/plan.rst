@@ -1204,11 +1204,15 @@ where a fix cuts the chain between two neighbouring flops of the same
 clock. Either way the fix states which it did.
 
 Once spares are used, ``make spare-report`` counts them apart from the free
-ones and measures the reach over the free spares only. The reach of 25 um
-must hold after every fix, because it is what the next fix relies on. The
-focus reach of 15 um holds for the base layers. After a fix it holds for
-the kinds that the fix left free near the focus registers, and the report
-gives the worst figure of every kind that the fix used.
+ones, lists what each used spare drives, and measures the reach over the
+free spares only. The reach of 25 um must hold over the free spares after
+every fix, because the next fix relies on it. A fix takes the spares beside
+the logic that it changes, which is the focus logic, so the focus reach of
+15 um holds over the free spares for every kind that no fix has used, and
+over every spare of the kinds that a fix has used. For those kinds the
+report also gives the free spares' focus reach, which the next fix near the
+same logic must allow for. The hand-off spare list marks each spare used or
+free.
 
 The fix of release 1.2 (APB held transfer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1244,8 +1248,9 @@ The fix touches 18 nets: nine new ones, the seven function nets that gain
 or lose a pin (``penable``'s buffer output, ``pending``, the bridge reset,
 the old setup term, the old ``pready`` and ``pslverr`` next states and the
 ``pclk`` leaf net) and two cluster ties. The router may rip up a
-neighbouring net where a new wire needs its track, so the estimate is
-twice the touched nets and more than 40 rerouted nets must be explained.
+neighbouring net where a new wire needs its track, so the estimate of
+rerouted nets is 40, the touched nets and as many neighbours again. The
+sign-off configuration bounds ``nets_rerouted`` by it.
 ``held`` is not in a chain, so a scan test cannot set or observe it; its
 stuck-at faults are tested only by the functional testbench.
 

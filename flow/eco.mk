@@ -13,7 +13,7 @@ ECO_GDS = $(ECO_BUILD)/final/fecht_dpd.gds
 ECO_NETLIST = $(ECO_BUILD)/final/fecht_dpd.v
 ECO_START_DIGEST = doc/release.rst
 
-.PHONY: eco-source eco-synth eco-start eco-start-bad eco eco-equiv eco-bench eco-ci
+.PHONY: eco-source eco-synth eco-start eco-start-bad eco eco-equiv eco-bench eco-ci eco-masks
 
 # Copy the RTL, the bench and the design file, and apply the patches
 # The design file's paths then lead to the patched copies.
@@ -103,3 +103,7 @@ eco-bench: $(ECO_SOURCE)/design.json
 
 # The ECO's part of continuous integration
 eco-ci: eco-start-bad eco eco-bench eco-equiv
+
+# List the masks that the ECO changes, with every cell and placed instance held equal
+eco-masks: $(FINAL_GDS) $(ECO_GDS)
+	$(MAKE) --no-print-directory gds-layers gds-layers-bad GDS_BEFORE=$(FINAL_GDS) GDS_AFTER=$(ECO_GDS)

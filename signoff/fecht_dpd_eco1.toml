@@ -13,7 +13,7 @@ gds = "build/eco/final/fecht_dpd.gds"
 [frozen]
 start = "build/flow/final/fecht_dpd.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["eco_spare_f108_dff_1"]
 reason = "the spare flop that holds the bridge's held mark is clocked from the bridge's pclk leaf net, which adds it to the pclk tree as a sink"
 
