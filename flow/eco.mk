@@ -31,7 +31,18 @@ $(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/design.json constraints/fecht_dpd.sdc tools/synth.tcl
 	$(call synthesize,$@,$(ECO_BUILD)/synth)
 
-eco-synth: $(ECO_SYNTH_NETLIST)
+# Take release 1.1's synthesis with the cones of the bridge's registers
+# from the patched RTL's synthesis
+# Synthesis of the whole patched RTL rebuilds unchanged logic in other
+# forms, such as the lanes' CRC trees, which the sign-off equivalence check
+# cannot pair with the released layout. This netlist keeps every cone of
+# the unchanged registers as release 1.1's synthesis built it.
+ECO_INC_NETLIST = $(ECO_BUILD)/synth/fecht_dpd_incremental.v
+$(ECO_INC_NETLIST): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_synth.py
+	$(PYTHON) scripts/eco_synth.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	  --unit u_apb.u_bridge. --out $@
+
+eco-synth: $(ECO_SYNTH_NETLIST) $(ECO_INC_NETLIST)
 
 # Check that the rebuilt start is release 1.1's
 CHECK_START = $(PYTHON) scripts/check_start.py --record $(ECO_START_DIGEST) --release 1.1
@@ -88,14 +99,21 @@ $(ECO_NETLIST): $(ECO_RESULTS)/6_final.def
 	@mkdir -p $(dir $@)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-eco: $(ECO_LAYOUT) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
+eco: $(ECO_LAYOUT) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_INC_NETLIST)
 
 # Prove the ECO's netlist equal to the patched RTL
-# The search follows the stages of the base RTL's synthesis, whose netlist
-# the ECO keeps.
-eco-equiv: $(ECO_NETLIST) $(ECO_SOURCE)/design.json
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv \
-	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGE_FILES="$(RTL_FILES)"
+# The patched RTL's synthesis is proved against the RTL with its own
+# stages. The ECO's netlist and the incremental synthesis are then proved
+# against that synthesis register by register, with the spare flop of the
+# held mark named as the RTL's register.
+ECO_REGISTER_NAMES = eco_spare_f108_dff_1=u_apb.u_bridge.held
+eco-equiv: $(ECO_NETLIST) $(ECO_INC_NETLIST) $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv_rtl \
+	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGE_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  EQUIV_NETLIST=$(ECO_INC_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv_incremental
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv_layout EQUIV_RENAMES="$(ECO_REGISTER_NAMES)"
 
 # Bench, design and lock checks on the patched RTL
 eco-bench: $(ECO_SOURCE)/design.json

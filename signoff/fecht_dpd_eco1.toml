@@ -2,10 +2,11 @@ include = "signoff/fecht_dpd_eco1.limits.toml"
 design = "build/eco/source/design.json"
 patience = 3
 
-# The patched RTL synthesized, and the layout of the metal-only ECO on
-# release 1.1's routed database
+# The patched RTL's incremental synthesis (release 1.1's synthesis with the
+# bridge's register cones from the patched RTL's), and the layout of the
+# metal-only ECO on release 1.1's routed database
 [files]
-synth = "build/eco/synth/fecht_dpd.v"
+synth = "build/eco/synth/fecht_dpd_incremental.v"
 def = "build/eco/final/fecht_dpd.def"
 gds = "build/eco/final/fecht_dpd.gds"
 
