@@ -8,12 +8,16 @@ prints, for each check (setup, hold, recovery, removal), the worst slack before 
 endpoint that lost more than the given loss and is left with less than the
 given slack. Endpoints found in one table only are counted apart.
 
-    slack_compare.py BEFORE/sta.tsv AFTER/sta.tsv [--loss-ps 5] [--under-ps 60]
+    slack_compare.py BEFORE/sta.tsv AFTER/sta.tsv [--loss-ps 5] [--under-ps 60] [--endpoints PATTERN]
+
+With --endpoints only the endpoints that match the glob pattern are
+compared, and the worst slack of each side is that of those endpoints.
 
 It exits 1 on a table without slack rows or on a line that it cannot read.
 """
 
 import argparse
+import fnmatch
 import sys
 
 
@@ -46,9 +50,16 @@ def main():
     parser.add_argument("--loss-ps", type=float, default=5.0)
     parser.add_argument("--under-ps", type=float, default=60.0)
     parser.add_argument("--show", type=int, default=10)
+    parser.add_argument("--endpoints", help="compare only the endpoints that match this glob pattern")
     args = parser.parse_args()
     before = load(args.before)
     after = load(args.after)
+    if args.endpoints:
+        before = {key: value for key, value in before.items() if fnmatch.fnmatchcase(key[1], args.endpoints)}
+        after = {key: value for key, value in after.items() if fnmatch.fnmatchcase(key[1], args.endpoints)}
+        if not before or not after:
+            sys.exit(f"slack_compare: no endpoint matches {args.endpoints} in both tables")
+        print(f"slack_compare: {len(before)} and {len(after)} endpoints match {args.endpoints}")
     for check in sorted({key[0] for key in before} | {key[0] for key in after}):
         keys_before = {key for key in before if key[0] == check}
         keys_after = {key for key in after if key[0] == check}
