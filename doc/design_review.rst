@@ -6,8 +6,11 @@ through it: the floorplan against macro sizes, the timing budgets across the
 crossings, the sizing parameter against the cell estimate, the capture
 windows against the loop delay, and the resets and pointers across the clock
 domains. A second reading of the plan found the link-status, APB reset,
-reset synchronizer and buffer-fill cases at the end of the table. Each
-finding below names the test or run that covers it.
+reset synchronizer and buffer-fill cases at the end of the table. Rows 18
+to 28 come from a review of release 1.2's rule for an APB reset during a
+held transfer, which worked the commonest cases through the patched RTL in
+the bench before the layout was changed. Each finding below names the test
+or run that covers it.
 A test that is written but has not yet passed is marked as open, with the
 entry in ``signoff/pending`` or in the run record that says so.
 
@@ -158,14 +161,16 @@ entry in ``signoff/pending`` or in the run record that says so.
        it is held at zero only during a core reset. With the reset retimed
        (row 16) this still holds for an APB master that is reset by
        ``presetn``. A master that keeps its transfer through an APB reset
-       can have one write run twice, because the bridge may open the
+       could have one write run twice, because the bridge may open the
        transfer in the two ``pclk`` edges before the reset takes effect and
-       again after it. The interface requires the master to be reset with
-       the bus, so this is not fixed.
+       again after it. Release 1.1 required the master to be reset with the
+       bus. Release 1.2 fixes it with the bridge's ``held`` mark, a
+       metal-only change (rows 18 to 28).
      - Bench run ``apb_replay``: an APB reset at each of 123 ``pclk``
        phases around a START and a microcode data write; no START and no
-       write runs twice. The held-master variant (``+master_holds``) fails
-       at 15 phases and is not in the run list.
+       write runs twice. The held-master variant (``+master_holds``) failed
+       at 15 phases on release 1.1 and is in release 1.2's run list, where
+       it passes (row 18).
    * - 16
      - Each reset synchronizer's output came straight from its
        asynchronously cleared stages, so the assertion reached every
@@ -195,3 +200,144 @@ entry in ``signoff/pending`` or in the run record that says so.
        31.5 T, and with a lane clock 3% fast through a lap, the capture
        closes with a link error and nothing is sent. With the check removed
        from the RTL the 31.5 T case closed clean.
+   * - 18
+     - A master that holds a START, a ``UC_DATA_HI`` write or a
+       ``UC_DATA_HI`` read through a 20 ns APB reset that starts at any of
+       123 phases, from three ``pclk`` cycles before the setup phase to
+       four core cycles after the latest answer. On release 1.1 the bridge
+       opens the held transfer again at R. The write then steps ``UC_ADDR``
+       twice, and the answer comes at edge 10 with ``pslverr`` 0.
+     - high
+     - The ``held`` register of the patch. Holds at all 123 phases for
+       each kind. 64 phases answer before the reset (row 1 of the table).
+       29 have S at edge 0 or 1 and 15 have S at edge 2, and all of these
+       get ``pready`` at R (edge 7) with ``pslverr`` 1 and ``prdata`` 0 and
+       ran once. 15 have S at edge 3 and are answered at edge 10 as without
+       the reset. On release 1.1 the run fails at 44 of the 123 phases for
+       each kind, all of them with S at edge 0, 1 or 2.
+     - Bench run ``apb_replay +master_holds``: fails on release 1.1's RTL
+       and passes on the patched RTL.
+   * - 19
+     - A held transfer whose setup phase falls in the reset or at its end,
+       from one to six edges after edge 3 (R at S + 3 down to S - 2). The
+       rule requires release 1.1's behaviour for these cases.
+     - medium
+     - None needed. Holds, and matches release 1.1. A transfer whose setup
+       phase is sampled before R is opened at R and answered at R + 3. An
+       ``ID`` read is answered at R. A transfer with S at R or later is
+       served as without the reset. Release 1.1's RTL passes the same 90
+       points.
+     - Bench run ``apb_replay +master_holds``, sweeps marked "early
+       reset" (30 points each for a ``UC_DATA_HI`` write, a
+       ``UC_DATA_HI`` read and ``ID``).
+   * - 20
+     - Two held ``UC_DATA_HI`` writes back to back, with the reset swept
+       across both (65 points). Release 1.1 repeats the first write at 31
+       points and shifts the second one word up.
+     - high
+     - None needed. Holds. Each write is answered as the table gives for
+       its own S. ``UC_ADDR`` steps once for each write that ran, and where
+       both ran the two words hold the two writes in order.
+     - Bench run ``apb_replay +master_holds``, back-to-back sweep.
+   * - 21
+     - A core reset (45 ns) inside a 100 ns APB reset, swept over a held
+       START at 56 points. On release 1.1 the bridge sends a START again
+       after the core reset at 8 points, and an iteration runs that no
+       master asked for.
+     - high
+     - None needed. Holds. A START sent before the APB reset gets
+       ``pslverr`` at R, and the core reset clears it, so ``STATUS.BUSY``
+       is 0. A START that waited in the reset is opened at R, served
+       normally and begins exactly one iteration.
+     - Bench run ``apb_replay +master_holds``, sweep "100 ns reset with a
+       core reset from 25 to 70 ns".
+   * - 22
+     - An APB reset longer than the minimum (55 ns), swept over a held
+       ``UC_DATA_HI`` write at 54 points, with R at edge 10 or 11. Release
+       1.1 repeats the write at 11 points.
+     - medium
+     - None needed. Holds. Each row of the table occurs and is answered as
+       it gives.
+     - Bench run ``apb_replay +master_holds``, sweep "55 ns reset".
+   * - 23
+     - A held ``ID`` read at each of the 123 phases. A reset during the
+       answer edge, where a core transfer's ``pready`` rises at edge 2 and
+       the master samples it at edge 3, the edge at which the reset takes
+       effect.
+     - low
+     - None needed. Holds. The answer at edge 2 reaches the master as
+       without the reset (15 phases of each kind). ``ID`` is answered at S
+       for S up to edge 2 and at R for S in the reset, always with ``ID``
+       and ``pslverr`` 0. The new assertion that no ``pready`` is high
+       outside an access phase never fired on the patched RTL. It fired on
+       a bridge copy that does not clear ``pready`` when ``psel`` falls.
+     - Bench run ``apb_replay +master_holds`` (sweep "ID read" and the
+       assertion ``apb_ready_in_access``).
+   * - 24
+     - A held ``UC_DATA_HI`` write through two 20 ns resets in a row, the
+       second 1.3 to 91.2 ns after the first ends. The write's S is at edge
+       1 (sent before the first reset) or at edge 4 (waiting in it), 60
+       points in all. Release 1.1 repeats the write at 40 points.
+     - medium
+     - None needed. Holds. The write runs once and gets one ``pready``. If
+       the second reset falls within two edges of the first one's end, the
+       bridge never leaves reset, and the two act as one long reset.
+     - Bench run ``apb_replay +master_holds``, two-reset sweep.
+   * - 25
+     - The Reset table's ``presetn`` row says that the core carries out a
+       transfer whose setup phase is sampled at edge 1 or 2 after the fall.
+       The new table gives "once or not at all" for S at edge 2. At edge 2
+       the request toggle and the bridge's reset status leave on the same
+       ``pclk`` edge, through three-stage synchronizers each with a
+       1,000 ps bound. The register block can therefore see the APB reset
+       first and absorb the toggle. The Reset row holds only for edge 1.
+     - medium
+     - Fixed in the interface: the Reset row now says that the core
+       carries out a transfer opened at edge 1, and that one opened at
+       edge 2 races the reset and may be dropped. The RTL simulation cannot
+       show the race, because both signals reach the core on the same edge.
+       The release 1.1 check ``replay_opens`` still requires the START to
+       run for S at edge 2, which is stricter than the table.
+     - Reasoned from ``dpd_regs`` and the crossing bounds. Bench run
+       ``apb_replay +master_holds`` accepts either outcome for S at edge 2.
+       In simulation all 15 such phases ran once.
+   * - 26
+     - The ports table defines ``pslverr`` as "the access failed and
+       changed nothing", and *APB access* says that a failed write changes
+       nothing. Rows 2 and 3 of the new table answer with ``pslverr`` a
+       transfer that ran. Row 2 also says "once", while the note under the
+       table says that such a transfer "may have run".
+     - medium
+     - Fixed in the interface: the ``pslverr`` definition and *APB access*
+       name the exception for a held transfer, and the note under the table
+       says that a row 2 transfer has run and a row 3 transfer may have
+       run.
+     - Bench run ``apb_replay +master_holds``: all 29 row 2 phases ran once
+       with ``pslverr`` 1 for each kind.
+   * - 27
+     - The table keys each case on the setup phase. A transfer that waited
+       in one reset is opened at that reset's R. If R is edge 2 of a second
+       reset, its setup phase comes long before the second reset, so the
+       table gives row 2 ("once"). However, the request leaves at edge 2
+       of the second reset and races that reset into the core as in row 3.
+     - low
+     - Fixed in the interface: the table keys on the edge at which the
+       bridge opens the transfer, its setup phase or R of an earlier reset
+       for one that waited in that reset. The bench judges a second reset
+       this way. In simulation the three points of this case ran once, with
+       ``pslverr`` at the second R.
+     - Bench run ``apb_replay +master_holds``, two-reset sweep from S at
+       edge 4.
+   * - 28
+     - ``held`` has no reset and can start at 1 after power-up, or from a
+       random start in gate-level simulation. It would stop an access phase
+       from opening a transfer.
+     - low
+     - None needed. ``held`` takes ``pending``, which the APB reset clears,
+       at the first edge with ``penable`` low. Every transfer's setup phase
+       has ``penable`` low, and so does the idle bus after power-up. This
+       was reasoned only. The runs here were RTL runs with Verilator's
+       random initial values. Gate-level runs from random starts and from
+       all ones were not made.
+     - Not run here. Sign-off's gatesim repeats every run from three
+       random starts and from all ones.

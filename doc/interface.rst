@@ -131,7 +131,9 @@ the top with its default (6) set in the RTL. No port width depends on it.
      - out
      - 1
      - ``pclk``
-     - the access failed and changed nothing, valid while ``pready`` is high
+     - the access failed, valid while ``pready`` is high. A failed access
+       changed nothing, except a transfer held across an APB reset, which
+       may have run (see *APB reset during a transfer*)
    * - ``irq``
      - out
      - 1
@@ -191,7 +193,9 @@ undefined until each reset has taken effect.
      - blocks count toward lock from the first edge out of reset
    * - ``prdata``, ``pready``, ``pslverr``, ``irq`` (``presetn``)
      - the bridge still ends an access, and opens a transfer whose setup
-       phase it samples at these edges. The core carries it out.
+       phase it samples at these edges. The core carries out one opened at
+       edge 1. One opened at edge 2 races the reset into the core and may
+       be dropped.
      - low
      - the bridge opens no transfer before the first edge out of reset. A
        transfer whose setup phase is sampled earlier is opened at that edge,
@@ -262,7 +266,8 @@ and ``paddr[1:0]`` is ignored. An access ends in the access phase in which
 lives in ``core_clk``, and an access to it crosses into the core and back,
 which takes two or three ``pclk`` wait states at the stated clock
 frequencies. ``pslverr`` is high with ``pready`` when the access failed. A
-failed write changes nothing, and a failed read returns 0.
+failed write changes nothing, and a failed read returns 0, except for a
+transfer held across an APB reset (see *APB reset during a transfer*).
 
 An access fails in these cases:
 
@@ -305,9 +310,11 @@ waits for ``pready``. The slave then keeps three rules:
 * a transfer whose setup phase comes after the reset has ended, or that a
   master reset with the bus starts afresh, behaves as without the reset.
 
-The outcome of a held transfer follows from the edge at which its setup
-phase is sampled (edge S) and from the edge at which its answer would have
-come (edge A, two or three edges after S). Edges are numbered as in
+The outcome of a held transfer follows from the edge at which the bridge
+opens it (edge S) and from the edge at which its answer would have come
+(edge A, two or three edges after S). S is the edge at which the bridge
+samples the setup phase, or R of an earlier reset for a transfer that
+waited in that reset. Edges are numbered as in
 *Reset*, from the first ``pclk`` edge after ``presetn`` falls (edge 1); the
 reset values hold from edge 3, and the first edge out of reset is the fifth
 after ``presetn`` rises (edge R). Where ``presetn`` changes within a setup or
@@ -316,7 +323,7 @@ recovery time of a ``pclk`` edge, each case can move by one edge.
 .. list-table::
    :header-rows: 1
 
-   * - Setup phase (S) and answer (A)
+   * - Opening edge (S) and answer (A)
      - Took effect
      - ``pready``
      - ``pslverr``, ``prdata``
@@ -343,9 +350,9 @@ recovery time of a ``pclk`` edge, each case can move by one edge.
 
 The ``pready`` column gives the edge at which ``pready`` rises, and the
 master samples it at the next edge. A transfer answered with ``pslverr`` in
-the second and third rows may have run: a write may have changed its
-register, a ``START`` may have begun an iteration, and a ``UC_DATA_HI``
-access may have stepped ``UC_ADDR``. Read the register back, or
+the second row has run, and one in the third row may have run: a write has
+changed its register, a ``START`` has begun an iteration, and a
+``UC_DATA_HI`` access has stepped ``UC_ADDR``. Read the register back, or
 ``STATUS.BUSY`` after a ``START``, before you repeat such a transfer.
 ``ID``, and every access while the core is in reset, are answered by the
 bridge alone and have no effect: at S outside the reset, and at R for an S
