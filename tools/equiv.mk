@@ -50,11 +50,8 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_REFERENCE) $(EQUIV_HINTS)
 	@echo "Equivalence: passed, report in $(EQUIV_BUILD)/out/report.json"
 
 # Prove two netlists equal, register by register
-# The golden is a netlist of the same RTL, so no stages are needed. Each
-# NAME=REGISTER of EQUIV_RENAMES gives a candidate's flop the name of the
-# golden's register, in the checker's copy only, so that the two pair.
+# The golden is a netlist of the same RTL, so no stages are needed.
 EQUIV_GOLDEN_NETLIST ?=
-EQUIV_RENAMES ?=
 EQUIV_NETLISTS_JOB = tools/equiv/netlists.yaml
 EQUIV_PORT_TO_WIRE = perl -0pe 's/(module\s+fecht_dpd\s*\([^;]*?),\s*$(EQUIV_REMOVED_PORT)\b/$$1/s; \
 	s/^(\s*)output(\s[^;]*\b$(EQUIV_REMOVED_PORT)\s*;)/$$1wire$$2/m'
@@ -67,11 +64,6 @@ equiv-netlists: $(EQUIV_GOLDEN_NETLIST) $(EQUIV_NETLIST)
 	@mkdir -p $(EQUIV_BUILD)/in $(EQUIV_BUILD)/out
 	$(EQUIV_PORT_TO_WIRE) $(EQUIV_GOLDEN_NETLIST) > $(EQUIV_BUILD)/in/golden.v
 	$(EQUIV_PORT_TO_WIRE) $(EQUIV_NETLIST) > $(EQUIV_BUILD)/in/candidate.v
-	@for rename in $(EQUIV_RENAMES); do \
-	  from=$${rename%%=*}; to=$${rename#*=}; \
-	  grep -q "^ *[A-Za-z0-9_]* $$from (" $(EQUIV_BUILD)/in/candidate.v || { echo "Equivalence: no flop $$from"; exit 1; }; \
-	  sed -i "s/^\( *[A-Za-z0-9_]*\) $$from (/\1 \\\\$$to\$$_DFF_P_  (/" $(EQUIV_BUILD)/in/candidate.v; \
-	  echo "Equivalence: $$from takes the name $$to"; done
 	{ cat $(EQUIV_NETLISTS_JOB); \
 	  printf "'%s', " $(EQUIV_LIBS) | sed "s/^/liberty_files: [/; s/, $$/]\n/"; \
 	  echo "threads: $(TOOL_THREADS)"; } > $(EQUIV_BUILD)/job.yaml
