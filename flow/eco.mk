@@ -104,16 +104,14 @@ eco: $(ECO_LAYOUT) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_INC_NETL
 # Prove the ECO's netlist equal to the patched RTL
 # The patched RTL's synthesis is proved against the RTL with its own
 # stages. The ECO's netlist and the incremental synthesis are then proved
-# against that synthesis register by register, with the spare flop of the
-# held mark named as the RTL's register.
-ECO_REGISTER_NAMES = eco_spare_f108_dff_1=u_apb.u_bridge.held
+# against that synthesis register by register.
 eco-equiv: $(ECO_NETLIST) $(ECO_INC_NETLIST) $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv_rtl \
 	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_STAGE_FILES="$(ECO_RTL_FILES)"
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN_NETLIST=$(ECO_SYNTH_NETLIST) \
 	  EQUIV_NETLIST=$(ECO_INC_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv_incremental
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN_NETLIST=$(ECO_SYNTH_NETLIST) \
-	  EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv_layout EQUIV_RENAMES="$(ECO_REGISTER_NAMES)"
+	  EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_BUILD=$(ECO_BUILD)/equiv_layout
 
 # Bench, design and lock checks on the patched RTL
 eco-bench: $(ECO_SOURCE)/design.json
