@@ -29,13 +29,22 @@ BULK_DELAY = 58
 DAMPING = 64
 FIR_TAPS = [328, -1311, 2621, 14746]
 
+# A second low-pass set with the same DC gain, whose Booth digits take the other "one" flag
+# in 27 of the 32 digits of the four taps
+OTHER_FIR_TAPS = [-515, 2098, 1672, 13129]
+
 # Loop delays in actuator samples, giving peaks near the middle and the ends
 # of the fitted lag range (1 to 30), and drive levels from light to full
 STREAMS = {
     0: {"seed": 11, "loop_delay": 41.3, "peak": 0.7},
     1: {"seed": 12, "loop_delay": 55.4, "peak": 0.95},
     2: {"seed": 13, "loop_delay": 25.6, "peak": 0.35},
+    3: {"seed": 14, "loop_delay": 37.8, "peak": 0.8, "real": True},
 }
+
+# Stream 3 keeps the real parts of its signal and of the amplifier, so every sum of the
+# iteration has a zero imaginary part
+REAL_TERMS = {key: complex(value.real, 0.0) for key, value in pa.TERMS.items()}
 
 SHIFTS = 9
 PEAK_CACHE = {}
@@ -66,11 +75,15 @@ def peak_word(result):
 
 
 class Stream:
-    def __init__(self, number, seed, loop_delay, peak):
+    def __init__(self, number, seed, loop_delay, peak, real=False):
         self.number = number
         self.loop_delay = loop_delay
         self.reference = [pa.reference_signal(2 * STREAM, seed + path, peak=peak) for path in range(2)]
-        self.observation = [pa.observe(self.reference[path], loop_delay) for path in range(2)]
+        terms = pa.TERMS
+        if real:
+            self.reference = [[(i, 0) for i, _ in samples] for samples in self.reference]
+            terms = REAL_TERMS
+        self.observation = [pa.observe(self.reference[path], loop_delay, terms=terms) for path in range(2)]
 
     def window(self, path, multiblock, cap_start, latency=DELIVERY_LATENCY):
         ref_first, obs_first = windows(multiblock, latency, cap_start)
@@ -97,10 +110,12 @@ class Stream:
 
 
 class Case:
-    def __init__(self, name, stream, program, present=None, cap_start=CAP_START, damping=DAMPING):
+    def __init__(self, name, stream, program, present=None, cap_start=CAP_START, damping=DAMPING,
+                 fir_taps=FIR_TAPS):
         self.name = name
         self.cap_start = cap_start
         self.damping = damping
+        self.fir_taps = fir_taps
         self.stream = stream
         self.program = program
         self.present = [list(words) for words in present] if present else [[(0, 0)] * engine.TERMS] * 2
@@ -120,7 +135,7 @@ class Case:
         words = [[0] * engine.TERMS for _ in range(STREAM_MULTIBLOCKS)]
         for choice in choices:
             ref, obs = self.stream.window(path, choice, self.cap_start)
-            result = engine.iterate(obs, ref, self.present[path], self.damping, FIR_TAPS)
+            result = engine.iterate(obs, ref, self.present[path], self.damping, self.fir_taps)
             peaks[choice] = peak_word(result)
             words[choice] = [engine.coefficient_word(w) for w in result["w_candidate"]]
             print(f"{self.name}: iteration {len(self.iterations)} path {path} multiblock {choice} "
@@ -153,7 +168,7 @@ class Case:
         params[1] = self.cap_start
         params[2] = BULK_DELAY
         params[3] = self.damping
-        for tap, value in enumerate(FIR_TAPS):
+        for tap, value in enumerate(self.fir_taps):
             params[4 + tap] = value & 0xFFFF
         params[8] = RELEASE_PHASE
         params[9] = len(self.program)
@@ -194,7 +209,11 @@ def short_program():
 
 
 def split_program():
-    """The default program with the correlation, residual and Gram passes each split in two."""
+    """The default program with the correlation, residual and Gram passes each split in two.
+
+    A Gram pass over entries 0 to 17 comes first and is then done again in full. It leaves the
+    entry cursor inside row 1, so the next pass must start again from entry 0.
+    """
     return [
         ucode.instruction(ucode.CAPTURE),
         ucode.instruction(ucode.CORRELATE, lag_first=0, lag_last=13),
@@ -203,6 +222,8 @@ def split_program():
         ucode.instruction(ucode.BASIS),
         ucode.instruction(ucode.RESIDUAL, word_first=ucode.WORD_FIRST, word_last=127),
         ucode.instruction(ucode.RESIDUAL, word_first=128, word_last=ucode.WORD_LAST),
+        ucode.instruction(ucode.GRAM, word_first=ucode.WORD_FIRST, word_last=ucode.WORD_LAST,
+                          entry_first=0, entry_last=17),
         ucode.instruction(ucode.GRAM, word_first=ucode.WORD_FIRST, word_last=ucode.WORD_LAST,
                           entry_first=0, entry_last=135),
         ucode.instruction(ucode.GRAM, word_first=ucode.WORD_FIRST, word_last=ucode.WORD_LAST,
@@ -307,11 +328,17 @@ def build(root):
     backpressure.iterate(1, 11)
     cases.append(backpressure)
 
-    # Put the correlation peak at both ends of the lag range
-    for number, name, path, damping in ((1, "lag_low", 0, 600), (2, "lag_high", 1, 8)):
-        case = Case(name, streams[number], full, damping=damping)
+    # Put the correlation peak at both ends of the lag range, the second under the other FIR taps
+    for number, name, path, damping, taps in ((1, "lag_low", 0, 600, FIR_TAPS),
+                                              (2, "lag_high", 1, 8, OTHER_FIR_TAPS)):
+        case = Case(name, streams[number], full, damping=damping, fir_taps=taps)
         case.iterate(path, 2)
         cases.append(case)
+
+    # Model an iteration of the real-valued stream
+    real = Case("real_signal", streams[3], full)
+    real.iterate(0, 3)
+    cases.append(real)
 
     # Model an iteration with a link error and the one after it, from the same present set
     hold = Case("link_hold", streams[0], full, [initial_set(0), zero])
