@@ -341,3 +341,20 @@ entry in ``signoff/pending`` or in the run record that says so.
        all ones were not made.
      - Not run here. Sign-off's gatesim repeats every run from three
        random starts and from all ones.
+   * - 29
+     - A lane reports a CRC error for the multiblock that the observation
+       window starts in, while another lane has no CRC result for it,
+       because it aligned on the block just before the release. The deskew
+       raises ``obs_crc_err`` only when all four lanes carry ``crc_done``,
+       so the capture closes clean and sends 16 coefficients, where the
+       interface (*Capture timing*) requires a link error. The lane unit's
+       section states the deskew's rule, so the specification disagrees
+       with itself. Found by the mutant draw with seed 5 (mutant 19, which
+       drops the all-lanes term and behaves as the interface requires).
+     - high
+     - Not fixed in release 1.2, whose change is the APB held transfer
+       alone. The deskew must raise ``obs_crc_err`` on any lane's CRC error
+       for that multiblock, and the lane unit's section must say so.
+     - Bench run ``crc_partial``: fails in its second round on release
+       1.1's RTL, whose deskew release 1.2 keeps. It is outside the run list, which holds the
+       most runs that sign-off takes, and stands in ``signoff/pending``.
