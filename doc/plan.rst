@@ -1218,7 +1218,7 @@ The fix of release 1.2 (APB held transfer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fix adds the bridge's ``held`` register and its three terms
-(:doc:`units/50_apb`). It maps onto nine spares, all but one in the focus
+(:doc:`units/50_apb`). It maps onto ten spares, all but one in the focus
 cluster ``f108`` beside the bridge's setup gate.
 
 .. list-table::
@@ -1231,6 +1231,9 @@ cluster ``f108`` beside the bridge's setup gate.
        bridge's registers; outside the scan chains
    * - ``eco_spare_f108_inv_1``
      - ``held`` from the flop's ``QN``
+   * - ``eco_spare_f108_buf_1``
+     - ``penable`` for the new terms, delayed for the hold of ``held``,
+       which read 5.4 ps at FF in sign-off's timing without it
    * - ``eco_spare_f108_nand2_1``
      - ``replay`` inverted, from ``held`` and ``penable``
    * - ``eco_spare_f108_oai21_1``
@@ -1244,7 +1247,7 @@ cluster ``f108`` beside the bridge's setup gate.
    * - ``eco_spare_f108_or2_1``, ``eco_spare_f103_or2_1``
      - the answer into the ``pready`` and ``pslverr`` registers
 
-The fix touches 18 nets: nine new ones, the seven function nets that gain
+The fix touches 19 nets: ten new ones, the seven function nets that gain
 or lose a pin (``penable``'s buffer output, ``pending``, the bridge reset,
 the old setup term, the old ``pready`` and ``pslverr`` next states and the
 ``pclk`` leaf net) and two cluster ties. The router may rip up a

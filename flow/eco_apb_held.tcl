@@ -13,6 +13,7 @@ set spares [dict create \
   held      ${cluster}_dff_1 \
   held_inv  ${cluster}_inv_1 \
   replay_n  ${cluster}_nand2_1 \
+  penable   ${cluster}_buf_1 \
   held_next ${cluster}_oai21_1 \
   setup     ${cluster}_and2_1 \
   open      ${cluster}_aoi21_1 \
@@ -91,7 +92,7 @@ if {[$setup_old getITermCount] != 2} {
 }
 
 # Create the new nets
-foreach name {held_n held replay_n held_next setup answer_n answer pready_next pslverr_next} {
+foreach name {penable held_n held replay_n held_next setup answer_n answer pready_next pslverr_next} {
   set net [odb::dbNet_create $block u_apb.u_bridge.eco_$name]
   if {$net eq "NULL"} {
     error "eco: cannot create net u_apb.u_bridge.eco_$name"
@@ -101,14 +102,18 @@ foreach name {held_n held replay_n held_next setup answer_n answer pready_next p
 
 # Hold the mark: held <= pending | (held & penable)
 # The spare flop stores the mark true, so that it pairs with the RTL's
-# register. It is clocked from the bridge's own leaf.
+# register. It is clocked from the bridge's own leaf. penable reaches it
+# through the cluster's buffer, because the input's hold budget left the
+# direct path 5.4 ps of hold at FF in sign-off's timing.
+move_pin [dict get $spares penable] A $penable
+move_pin [dict get $spares penable] Y $new(penable)
 move_pin [dict get $spares held] CLK $pclk_leaf
 move_pin [dict get $spares held] D $new(held_next)
 move_pin [dict get $spares held] QN $new(held_n)
 move_pin [dict get $spares held_inv] A $new(held_n)
 move_pin [dict get $spares held_inv] Y $new(held)
 move_pin [dict get $spares replay_n] A $new(held)
-move_pin [dict get $spares replay_n] B $penable
+move_pin [dict get $spares replay_n] B $new(penable)
 move_pin [dict get $spares replay_n] Y $new(replay_n)
 move_pin [dict get $spares held_next] A1 $pending_n
 move_pin [dict get $spares held_next] B $new(replay_n)
