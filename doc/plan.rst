@@ -1180,7 +1180,7 @@ tied and stays outside the chains, which the fix must then state.
 ``make spare-report`` counts the spares of each kind and measures the worst
 distance from any standard cell and from any focus register to the nearest
 spare of each kind. It fails over either reach. ``make handoff`` writes the
-list of spares (name, kind, cell, place) for chip integration.
+list of spares (name, kind, cell, place, state) for chip integration.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
