@@ -161,3 +161,21 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,780 cells
+   * - ``12_release_1_2``
+     - 5cafa50
+     - whole sign-off, ECO with nine spares (not recorded)
+     - +16.5
+     - 0
+     - +5.4
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
+   * - ``12_release_1_2``
+     - 579971e
+     - whole sign-off, ECO with ten spares, recorded
+     - +16.5
+     - 0
+     - +14.7
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells

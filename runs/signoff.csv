@@ -14,3 +14,18 @@ fecht_dpd,setup_slack_ns,0.01651
 fecht_dpd,synth_cells,102062
 fecht_dpd,timed_endpoints,100376
 fecht_dpd,wire_length_um,880020
+fecht_dpd_eco1,bench_iteration_cycles,27858
+fecht_dpd_eco1,bench_latency_cycles,30
+fecht_dpd_eco1,cell_area_um2,19779.7
+fecht_dpd_eco1,core_area_um2,56482.3
+fecht_dpd_eco1,die_area_um2,58597.5
+fecht_dpd_eco1,excepted_endpoints,1688
+fecht_dpd_eco1,exceptions,12
+fecht_dpd_eco1,hold_slack_ns,0.014726
+fecht_dpd_eco1,max_delays_ns,1.6
+fecht_dpd_eco1,period_ns,0.678168
+fecht_dpd_eco1,power_mw,145.261
+fecht_dpd_eco1,setup_slack_ns,0.01651
+fecht_dpd_eco1,synth_cells,102155
+fecht_dpd_eco1,timed_endpoints,100378
+fecht_dpd_eco1,wire_length_um,880068
