@@ -13,7 +13,7 @@ ECO_GDS = $(ECO_BUILD)/final/fecht_dpd.gds
 ECO_NETLIST = $(ECO_BUILD)/final/fecht_dpd.v
 ECO_START_DIGEST = doc/release.rst
 
-.PHONY: eco-source eco-synth eco-start eco-start-bad eco eco-equiv eco-bench eco-ci eco-masks
+.PHONY: eco-source eco-synth eco-start eco-start-bad eco eco-equiv eco-bench eco-ci eco-masks eco-image
 
 # Copy the RTL, the bench and the design file, and apply the patches
 # The design file's paths then lead to the patched copies.
@@ -123,3 +123,11 @@ eco-ci: eco-start-bad eco eco-bench eco-equiv
 # List the masks that the ECO changes, with every cell and placed instance held equal
 eco-masks: $(FINAL_GDS) $(ECO_GDS)
 	$(MAKE) --no-print-directory gds-layers gds-layers-bad GDS_BEFORE=$(FINAL_GDS) GDS_AFTER=$(ECO_GDS)
+
+# Draw the ECO's area with the wires of the nets that it routed again
+ECO_IMAGE_NETS = u_apb.u_bridge.eco_* eco_spare_f108_low eco_spare_f103_low clknet_leaf_1_pclk net1362 \
+	u_apb._080_ u_apb.u_bridge._004_ u_apb.u_bridge._017_ u_apb.u_bridge._114_ u_apb.u_bridge._145_
+eco-image: $(ECO_LAYOUT)
+	@mkdir -p doc/images
+	IMAGE_SHOWS=change LAYOUT=$(ECO_LAYOUT) IMAGE=doc/images/fecht_dpd_eco1.png IMAGE_AREA="150 258 176 296" \
+	  IMAGE_NETS="$(ECO_IMAGE_NETS)" $(LAYOUT_IMAGE)

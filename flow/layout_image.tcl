@@ -30,5 +30,23 @@ if {$::env(IMAGE_SHOWS) eq "clock"} {
     lappend options -display_option [list $control false]
   }
 }
+# Show one area with only the wires of a change
+# The picture is drawn from this session alone, so the other nets' wires
+# are taken off in memory and the layout file stays as it is.
+if {$::env(IMAGE_SHOWS) eq "change"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set keep 0
+    foreach pattern $::env(IMAGE_NETS) {
+      if {[string match $pattern [$net getName]]} {
+        set keep 1
+      }
+    }
+    if {!$keep} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend options -area $::env(IMAGE_AREA)
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
 puts "layout_image: wrote $::env(IMAGE)"
