@@ -99,7 +99,8 @@ $(ECO_NETLIST): $(ECO_RESULTS)/6_final.def
 	@mkdir -p $(dir $@)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-eco: $(ECO_LAYOUT) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_INC_NETLIST)
+# The frozen check reads release 1.1's final DEF as the ECO's start
+eco: $(FINAL_LAYOUT) $(ECO_LAYOUT) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_INC_NETLIST)
 
 # Prove the ECO's netlist equal to the patched RTL
 # The patched RTL's synthesis is proved against the RTL with its own
