@@ -336,11 +336,11 @@ entry in ``signoff/pending`` or in the run record that says so.
      - None needed. ``held`` takes ``pending``, which the APB reset clears,
        at the first edge with ``penable`` low. Every transfer's setup phase
        has ``penable`` low, and so does the idle bus after power-up. This
-       was reasoned only. The runs here were RTL runs with Verilator's
-       random initial values. Gate-level runs from random starts and from
-       all ones were not made.
-     - Not run here. Sign-off's gatesim repeats every run from three
-       random starts and from all ones.
+       was reasoned first. The bench's own runs were RTL runs with
+       Verilator's random initial values.
+     - Sign-off's ``gatesim`` on the ECO's netlist, which repeats the runs
+       from random starts and from all ones: 24 of 24 items passed in the
+       sign-off run of ``runs/12_release_1_2.rst``.
    * - 29
      - A lane reports a CRC error for the multiblock that the observation
        window starts in, while another lane has no CRC result for it,
