@@ -33,6 +33,10 @@ MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
 checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack spare-report
 
+# Wait for the layout and netlist that these read, when make runs targets side by side
+gray-report-bad: | $(CHECK_LAYOUT)
+reset-reach: | $(CHECK_NETLIST)
+
 # Largest delay and spread of every Gray pointer bus, and its page for chip integration
 GRAY_DOC ?= doc/gray_report.rst
 GRAY_RUN ?= $(patsubst %/parasitics/,%,$(dir $(SPEF_SS)))
