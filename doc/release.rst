@@ -16,6 +16,9 @@ repository holds no tags, so check a release out by its commit.
    * - 1.1
      - 53d3807
      - ``runs/11_release_1_1.rst``
+   * - 1.2
+     - 6616998
+     - ``runs/12_release_1_2.rst``
 
 Release 1.0
 -----------
@@ -140,4 +143,79 @@ What stays open
 - The models leave out the crossing bounds (exceptions with ``-to``), and
   do not cover the capture cycle of scan.
 - The testbench misses mutants 1 and 98 (``tb/runs.txt``); an APB master
-  that keeps its transfer through ``presetn`` can have one write run twice.
+  that keeps its transfer through ``presetn`` can have one write run twice
+  (fixed in release 1.2).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6616998. It is a metal-only change of release
+1.1: the APB master need no longer be reset with ``presetn``
+(``doc/interface.rst``, APB reset during a transfer). ``make release`` in a clean checkout of that
+commit, with the locked limits beside it, rebuilt release 1.1's database,
+confirmed its DEF's digest, applied the ECO and gave SIGNOFF PASS for
+``fecht_dpd_eco1`` under the release bars with 30 checks passed, the frozen
+check passing against release 1.1's layout, the ECO's own targets met and
+the record compared with ``runs/signoff.csv``; every project check of
+``make checks`` passed on the ECO's layout, the spare report included, and
+``make eco-masks`` listed the masks (``runs/12_release_1_2.rst``). An
+earlier release run of 35ba323 failed the frozen check, whose start DEF
+that commit did not build. Later commits change records and documents
+only. Release 1.1 stays buildable as the ECO's start.
+
+What it holds
+~~~~~~~~~~~~~
+
+- Release 1.1's RTL (``rtl/``, locked) and scripts, which make rebuilds
+  into release 1.1's database, checked against its DEF's digest above.
+- The RTL and bench changes as patches (``eco/``), applied to a copy in
+  ``build/eco/source``: the bridge's ``held`` mark and the held-master
+  bench run ``apb_replay +master_holds``.
+- The ECO (``flow/eco_apb_held.tcl``): ten spares rewired, 19 nets routed
+  again, no cell added, removed, resized or moved, the layers from V5 up
+  unchanged, and the masks M1 to M5 and V1 to V4 changed
+  (``make eco-masks``).
+- The sign-off configuration ``signoff/fecht_dpd_eco1.toml`` with the
+  locked limits, its ``[frozen]`` table and its own targets, and the
+  patched RTL's incremental synthesis as ``files.synth``.
+- The hand-off views of ``make handoff``, from the ECO's layout, with the
+  spare list marking the ten used spares.
+
+Figures
+~~~~~~~
+
+The README's target table gives every figure with its source. The main
+ones: setup slack +16.5 ps at SS, hold slack +14.7 ps at FF (at the held
+mark's flop, +17.6 ps in release 1.1), ``core_clk`` skew 39.8 ps and
+insertion 335.3 ps at SS, static drop 1.42% at most, Gray buses at most
+182.7 ps and 38.9 ps of spread, 145.3 mW, 19 nets rerouted, ten spares
+used and 1,667 free, 27,858 core cycles an iteration. Timing and power rest
+on the SRAMs' typical-only views and are estimates.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The bench run ``crc_partial`` fails on the design: a lane's CRC error in
+  a multiblock for which another lane has no CRC result does not close the
+  capture with a link error, which the interface requires
+  (``doc/design_review.rst``, row 29). It needs a change of the deskew's
+  RTL. The run is outside the run list and stands in ``signoff/pending``.
+- Sign-off's equivalence check cannot decide three CRC next states of lane
+  2 against a whole synthesis of the patched RTL, so ``files.synth`` is the
+  incremental synthesis, and eqcheck proves it and the ECO's netlist
+  against the patched RTL's synthesis (``runs/12_release_1_2.rst``).
+- DRC rule V1.S.4, which sign-off does not judge, marks the die 155 times,
+  inside the masters of the 129 spare ``DFFHQNx1`` and of the 13 reset
+  synchronizer flops; the spare kind's master must change in the next
+  base-layer release. The deck ran on 120 of the die's 600 windows.
+- Setup at SS has 16.5 ps in hand at the ``ref_data`` inputs, whose paths
+  carry hold cells placed before routing; the fixes are for the next
+  base-layer release (``runs/12_release_1_2.rst``).
+- The free OR2 spares are up to 20.8 um from the bridge's focus registers,
+  because the fix used both OR2s beside them. The spare flop of the held
+  mark is in no scan chain.
+- The testbench misses mutants 1 and 98 of the default draw, 94 of the
+  draw with seed 17 and 19 of the draw with seed 5 (``tb/runs.txt``).
+- The models leave out the crossing bounds (exceptions with ``-to``), and
+  do not cover the capture cycle of scan.
+

@@ -179,3 +179,21 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,780 cells
+   * - ``12_release_1_2`` (release)
+     - 35ba323
+     - release sign-off from a clean checkout; frozen failed (no start DEF)
+     - +16.5
+     - 0
+     - +14.7
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
+   * - ``12_release_1_2`` (release)
+     - 6616998
+     - release sign-off of the ECO from a clean checkout
+     - +16.5
+     - 0
+     - +14.7
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
