@@ -160,8 +160,10 @@ the record compared with ``runs/signoff.csv``; every project check of
 ``make checks`` passed on the ECO's layout, the spare report included, and
 ``make eco-masks`` listed the masks (``runs/12_release_1_2.rst``). An
 earlier release run of 35ba323 failed the frozen check, whose start DEF
-that commit did not build. Later commits change records and documents
-only. Release 1.1 stays buildable as the ECO's start.
+that commit did not build. Later commits change records and documents,
+the package list of CI and the order in which two checks wait under ``make
+-j``, and no input of the layout or of sign-off. Release 1.1 stays
+buildable as the ECO's start.
 
 What it holds
 ~~~~~~~~~~~~~
