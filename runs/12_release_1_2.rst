@@ -294,6 +294,18 @@ design figures, 16 chains flushed, four-state check, reset reach, loop slack
 listed the same nine masks with every cell and placed instance equal. The
 release run took 57 minutes on eight threads.
 
+CI
+--
+
+``.ci/run`` with no ``HOME`` on a clean clone of 055a2e4 passed in 463 s.
+It runs ``make -j3 ci``, which now also builds the ECO through its routed
+database, runs ``signoff run signoff/fecht_dpd_eco1.toml --only
+lock,design,bench`` (20 of 20 bench items) and proves the ECO's netlist
+equal to the patched RTL (``make eco-equiv``). A first try under ``make
+-j3`` failed at ``gray-report-bad``, which had started before the placed
+layout existed (ORD-0003); commit 055a2e4 makes it and ``reset-reach`` wait
+for what they read.
+
 Masks
 -----
 
