@@ -204,8 +204,9 @@ What stays open
   RTL. The run is outside the run list and stands in ``signoff/pending``.
 - Sign-off's equivalence check cannot decide three CRC next states of lane
   2 against a whole synthesis of the patched RTL, so ``files.synth`` is the
-  incremental synthesis, and eqcheck proves it and the ECO's netlist
-  against the patched RTL's synthesis (``runs/12_release_1_2.rst``).
+  incremental synthesis, and the equivalence checker proves it and the
+  ECO's netlist against the patched RTL's synthesis
+  (``runs/12_release_1_2.rst``).
 - DRC rule V1.S.4, which sign-off does not judge, marks the die 155 times,
   inside the masters of the 129 spare ``DFFHQNx1`` and of the 13 reset
   synchronizer flops; the spare kind's master must change in the next

@@ -132,7 +132,7 @@ the lanes' CRC trees in other forms (lane 2's CRC cone went from 142 to
 cannot pair those trees with the released layout's. A run with the
 configuration's patience raised from 3 to 12, and one against a synthesis
 that built its operators as release 1.1's had, gave the same three
-points. eqcheck proved the same two netlists equal, register by
+points. The equivalence checker proved the same two netlists equal, register by
 register, in under a minute, so the points are equal and the check's solver
 gives up on them.
 
@@ -142,7 +142,7 @@ of the bridge's 88 registers replaced by those of the patched RTL's
 synthesis, and the new ``held`` register added (236 gates and the register
 copied, 144 gates of release 1.1's cones swept).
 With it, sign-off's ``equiv`` passes. ``make eco-equiv`` proves the chain
-with eqcheck in 35 s: the patched RTL's synthesis against the patched RTL
+with the equivalence checker in 35 s: the patched RTL's synthesis against the patched RTL
 (with its own stages), and the incremental netlist and the ECO's routed
 netlist against that synthesis, register by register. The checker pairs
 ``eco_spare_f108_dff_1`` with the RTL's ``u_apb.u_bridge.held`` by itself
@@ -542,7 +542,7 @@ What was not run or stays open
   of the run list and in ``signoff/pending``.
 - Sign-off's ``equiv`` cannot decide three CRC next states of lane 2 against
   a whole synthesis of the patched RTL, so ``files.synth`` is the
-  incremental synthesis, and eqcheck carries the proof from it to the
+  incremental synthesis, and the equivalence checker carries the proof from it to the
   patched RTL (``make eco-equiv``).
 - The die holds 155 V1.S.4 markers, inside the masters of the spare
   ``DFFHQNx1`` (129) and of the reset synchronizers' ``DFFASRHQNx1`` (26).
