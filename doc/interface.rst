@@ -249,13 +249,98 @@ of these occurs:
 
 * a window cycle finds ``ref_valid`` low, or the deskew delivers no sample
   (it is not running, or a lane ran dry),
-* a lane reports a CRC error from the start of the observation window on,
-  even one for the multiblock before the window,
+* the deskew reports a CRC error from the first observation window cycle
+  on (see *CRC results of a capture*), even one for the multiblock before
+  the window,
 * the deskew reports a lane fault (a lane was reset, lost alignment, or a
   read found an overflow, a buffer seen seven words full, or an underflow).
 
 A link error ends the iteration without sending coefficients and without
 changing the present set, and the ``LINK_ERROR`` bits are set.
+
+CRC results of a capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane checks the CRC-12 of a multiblock and gives the result with block
+15 of the next multiblock. A lane has a result only for a multiblock that it
+received whole while aligned, so the first multiblock after a lane aligns
+carries none. The deskew reads the four lanes' block-15 words of a
+multiblock in one word cycle and reports:
+
+* a CRC error when one or more of the four words carry a failed result,
+  whatever the other words carry (a result that passed, or none),
+* the results complete when all four words carry a result.
+
+Every CRC error that the deskew reports from the first observation window
+cycle until the link status closes counts for the capture, whichever lanes
+it comes from, and closes it at once with a link error. Errors reported
+before the first window cycle, or after the status has closed, do not count
+for the capture. The clean close needs complete results (the last
+observation sample's multiblock checked on all four lanes); an error
+reported in the same word cycle as the complete results that would close
+it clean wins. A lane's ``LANE_ERR.CRC`` bit records the lane's own check,
+whether or not a capture counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Capture
+     - ``STATUS``, ``IRQ_STATUS``, ``LANE_ERR``, coefficient port
+   * - One lane's result fails while another lane has none for that
+       multiblock (it aligned in the multiblock), reported in the window or
+       before the close
+     - link error, in the cycle after the report
+     - ``LINK_ERROR`` set in ``STATUS`` and ``IRQ_STATUS`` with ``DONE`` at
+       the iteration's end, ``LANE_FAULT`` and the failing lane's ``CRC``
+       bit set, nothing sent, the present set unchanged
+   * - An error in the window's last multiblock (the one holding the last
+       observation sample), reported with block 15 of the next multiblock
+     - link error, although that word also carries the results that would
+       close it clean
+     - as above
+   * - An error in the multiblock just before the window's first, reported
+       in the window
+     - link error
+     - as above
+   * - An error in a multiblock whose result is reported before the first
+       window cycle (between ``cap_arm`` and the window), or after the
+       status closed
+     - not counted: the capture closes clean unless something else fails
+     - ``LINK_ERROR`` clear, the lane's ``CRC`` bit and ``LANE_FAULT`` set,
+       16 coefficients sent
+   * - Errors on several lanes, in one word cycle or in several
+     - link error at the first report
+     - as in the first row, with the ``CRC`` bit of each failing lane
+   * - No lane has a result in a block-15 word cycle inside the window (all
+       lanes aligned in the multiblock before the release)
+     - nothing reported there; the capture goes on and closes on the later
+       results
+     - unchanged by that word cycle
+   * - A lane loses alignment or lock inside the window, or from then until
+       the close
+     - link error on the deskew's lane fault (*Lane receivers, elastic
+       buffers and deskew*)
+     - ``LINK_ERROR`` and ``LANE_FAULT`` set, the lane's ``LOCK`` or
+       ``MISALIGN`` bit set, ``RUNNING`` low, nothing sent
+   * - A lane reset after that lane found a CRC error and before the deskew
+       read its block-15 word
+     - link error: on the CRC error if the deskew reads the word before
+       the lane's reset reaches it, else on the deskew's lane fault
+     - as in the first row; the lane's ``CRC`` bit is set only if the
+       lane's event reached the core before the lane's reset was seen
+       there
+   * - A lane reset or a loss of alignment after the status closed with an
+       error
+     - stays closed with the error
+     - the lane's bits are set as the events arrive
+   * - A core reset after the error and before the iteration's end
+     - the capture and the iteration stop at the reset, with neither an end
+       nor a link error
+     - every register at its reset value (``STATUS``, ``IRQ_STATUS`` and
+       ``LANE_ERR`` clear), ``coef_valid`` low, the present set cleared;
+       the error is reported nowhere and a new ``START`` captures after a
+       new release
 
 APB access
 ----------

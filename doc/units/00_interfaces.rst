@@ -107,7 +107,8 @@ Deskew to capture (core clock)
        words of this sample
    * - ``obs_crc_err``
      - 1
-     - one or more of those results failed
+     - one or more lanes' results for the previous multiblock failed, in the
+       words of this sample, whatever the other lanes carry
 
 Sequencer and register block (core clock)
 -----------------------------------------

@@ -107,6 +107,11 @@ aligned. Alignment always starts with block 0, so this holds for every
 multiblock whose block 31 arrives while aligned. After alignment is lost, the
 first multiblock of the new alignment has no result.
 
+A lane's result counts on its own: the deskew passes a failed result on
+whatever the other lanes carry in that multiblock, and a capture counts it
+from its first observation window cycle until its link status closes
+(interface, *CRC results of a capture*).
+
 Word tags
 ~~~~~~~~~
 
@@ -412,9 +417,15 @@ The outputs are registered, so sample n of the run (n = 0 for bits 63 to 32
 of block 0 on the even lanes) appears with ``obs_valid`` in cycle P+2+n.
 ``obs_sob`` is high with the first sample of block 0.
 ``obs_crc_done`` is high with the first sample of the block-15 words when all
-four words carry ``crc_done``, and ``obs_crc_err`` is high with it when one
-or more of them carry ``crc_err``. A multiblock's CRC result thus appears 64
-samples after its block 0 in the next multiblock.
+four words carry ``crc_done``. ``obs_crc_err`` is high with that sample when
+one or more of the four words carry ``crc_err``, whatever the other words
+carry: a lane's failed result is passed on also when another lane has no
+result for that multiblock (it aligned in it), so that the capture closes
+with a link error as the interface's *CRC results of a capture* requires.
+``crc_err`` is set only together with ``crc_done`` in the same word, so
+``obs_crc_err`` can come without ``obs_crc_done`` only in that case. A
+multiblock's CRC result thus appears 64 samples after its block 0 in the
+next multiblock.
 
 Checks and lane faults
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -151,7 +151,9 @@ any of these while it is live:
    * - ``obs_valid`` low in an observation window cycle
      - the deskew not running at the window start, or stopped inside it
    * - ``obs_crc_err`` from the first observation window cycle on
-     - a failed CRC, including the one of the multiblock before the window
+     - a failed CRC on any lane, including the one of the multiblock before
+       the window, also when another lane has no result there and
+       ``obs_crc_done`` stays low (interface, *CRC results of a capture*)
 
 A ``lane_fault`` or CRC error between ``cap_arm`` and cycle 0 is ignored,
 because the deskew only delivers samples after a fresh release. *Lane
