@@ -1189,7 +1189,8 @@ A fix after tape-out starts from the released routed database, which make
 rebuilds from the release's unchanged RTL and scripts. The build compares
 the rebuilt final DEF with the digest in ``doc/release.rst`` and stops on
 any difference. The RTL change and any testbench change are patches in
-``eco/``, which make applies to a copy (``build/eco/source``), and the
+``eco/``, which make applies to a copy in the order of the fixes
+(``build/eco/source`` for release 1.2, ``build/eco2/source`` for 1.3), and the
 patched RTL is synthesized as the base was, for the equivalence proof. The
 fix itself is a script on the routed database that rewires spares: it moves
 pins from the ties to the function's nets, takes the wires off every net
@@ -1202,6 +1203,17 @@ that drives the registers it works with, and keeps its place. A
 ``DFFHQNx1`` stays outside the scan chains. An ``sdff`` joins a chain only
 where a fix cuts the chain between two neighbouring flops of the same
 clock. Either way the fix states which it did.
+
+Once the spare flop kind is ``SDFHx1``, the design's scan master (planned
+for the next base-layer release), a fix joins its flop to a chain by metal
+alone. It takes a chain link between two flops of the flop's clock domain
+near it (flop A's ``QN`` net into flop B's ``SI``), moves B's ``SI`` to
+the spare's ``QN`` and the spare's ``SI`` to A's ``QN`` net, and ties the
+spare's ``SE`` to the ``scan_en`` net of A and B. The chain then is one
+flop longer and still inverts at every flop, so the test patterns and the
+chain's expected length change with the release and are handed over with
+it. A link with both flops in the same leaf net keeps the shift-mode hold
+as it was, and the link must not end on a synchronizer's first stage.
 
 Once spares are used, ``make spare-report`` counts them apart from the free
 ones, lists what each used spare drives, and measures the reach over the
@@ -1256,6 +1268,41 @@ rerouted nets is 40, the touched nets and as many neighbours again. The
 sign-off configuration bounds ``nets_rerouted`` by it.
 ``held`` is not in a chain, so a scan test cannot set or observe it; its
 stuck-at faults are tested only by the functional testbench.
+
+The fix of release 1.3 (CRC error on any lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix drops the term "all four lanes carry ``crc_done``" from the next
+state of the deskew's ``obs_crc_err`` register (:doc:`units/10_lane`,
+Reading and sample order). In release 1.2's netlist that register loads
+the AND of ``obs_crc_done``'s next state (the word's first cycle, the
+core reset and all four ``crc_done`` tags) and the OR of the four
+``crc_err`` tags. The fix feeds that AND with the word's first cycle and
+the core reset alone, built from ``obs_valid``'s next state (running, no
+fault, out of reset), the AND of ``running`` and ``position[0]`` low, and
+``position[1]`` low. No flop is added, so the clock trees and the scan
+chains stay as released. Three spares of the focus cluster ``f109``, 2 um
+from the AND, serve it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Serves
+   * - ``eco_spare_f109_nand2_1``
+     - ``obs_valid``'s next state and (``running`` and ``position[0]``
+       low), inverted
+   * - ``eco_spare_f109_inv_1``
+     - ``position[1]`` from its flop's ``QN``
+   * - ``eco_spare_f109_nor2_1``
+     - the word's first cycle out of reset, into the existing AND of
+       ``obs_crc_err``'s next state
+
+The fix touches 8 nets: three new ones, the four function nets that gain or
+lose a pin (``obs_valid``'s next state, the running term, ``position[1]``
+inverted and ``obs_crc_done``'s next state) and the cluster's tie. With as
+many neighbours again for the router, the estimate of rerouted nets is 16,
+and the sign-off configuration of the fix bounds ``nets_rerouted`` by it.
 
 Layout results
 --------------

@@ -165,6 +165,14 @@ the package list of CI and the order in which two checks wait under ``make
 -j``, and no input of the layout or of sign-off. Release 1.1 stays
 buildable as the ECO's start.
 
+Release 1.2's final DEF (``build/eco/final/fecht_dpd.def``) has this
+SHA-256 digest, and the next metal-only change starts from a database
+whose DEF has it:
+
+.. code-block:: text
+
+   release 1.2 final DEF sha256 c90f74f5fb809c7d7a907e206e301326272a494b4c13d25931ac70c09085f286
+
 What it holds
 ~~~~~~~~~~~~~
 
