@@ -244,8 +244,8 @@ A capture's link status closes clean at the first ``crc_done`` word of all
 lanes that follows the first start of a multiblock after the last
 observation sample, because only then has every lane checked the CRC of the
 multiblock holding that sample (up to about 190 core cycles after it). It
-closes at once with a link error if, between the release and that point, any
-of these occurs:
+closes at once with a link error if, from cycle 1 (the cycle after the
+release) to that point, any of these occurs:
 
 * a window cycle finds ``ref_valid`` low, or the deskew delivers no sample
   (it is not running, or a lane ran dry),
@@ -263,19 +263,25 @@ CRC results of a capture
 
 Each lane checks the CRC-12 of a multiblock and gives the result with block
 15 of the next multiblock. A lane has a result only for a multiblock that it
-received whole while aligned, so the first multiblock after a lane aligns
-carries none. The deskew reads the four lanes' block-15 words of a
-multiblock in one word cycle and reports:
+received whole while aligned, so the block-15 word of the first multiblock
+after a lane aligns carries no result. The deskew reads the four lanes'
+block-15 words of a multiblock in one word cycle and reports:
 
 * a CRC error when one or more of the four words carry a failed result,
   whatever the other words carry (a result that passed, or none),
 * the results complete when all four words carry a result.
 
+In a word cycle in which the deskew finds a lane fault it reports neither,
+and the lane fault closes the capture with a link error one cycle later.
+
 Every CRC error that the deskew reports from the first observation window
 cycle until the link status closes counts for the capture, whichever lanes
 it comes from, and closes it at once with a link error. Errors reported
 before the first window cycle, or after the status has closed, do not count
-for the capture. The clean close needs complete results (the last
+for the capture. This includes the result for the multiblock before the
+run's first multiblock, which the lanes that were aligned before the
+release report in the run's first multiblock although the deskew never
+read that multiblock. The clean close needs complete results (the last
 observation sample's multiblock checked on all four lanes); an error
 reported in the same word cycle as the complete results that would close
 it clean wins. A lane's ``LANE_ERR.CRC`` bit records the lane's own check,
@@ -317,12 +323,28 @@ whether or not a capture counts it.
      - nothing reported there; the capture goes on and closes on the later
        results
      - unchanged by that word cycle
+   * - Some lanes have no result in a block-15 word cycle inside the window,
+       and every result there passed
+     - nothing reported there; the capture goes on
+     - unchanged by that word cycle
+   * - A lane fault in the block-15 word cycle that carries a failed result
+     - link error, one cycle later, on the lane fault
+     - as in the first row, with the fault's own bits
    * - A lane loses alignment or lock inside the window, or from then until
        the close
      - link error on the deskew's lane fault (*Lane receivers, elastic
        buffers and deskew*)
-     - ``LINK_ERROR`` and ``LANE_FAULT`` set, the lane's ``LOCK`` or
-       ``MISALIGN`` bit set, ``RUNNING`` low, nothing sent
+     - ``LINK_ERROR`` and ``LANE_FAULT`` set, the lane's ``LOCK`` bit for a
+       loss of lock (no ``MISALIGN`` with it) or its ``MISALIGN`` bit for a
+       misaligned multiblock, ``RUNNING`` low until the deskew is armed and
+       released again, nothing sent
+   * - A lane slips by a word after block 0 of the multiblock whose result
+       would close the status, before that multiblock's block 15
+     - the slip is found at block 31, after the close. The closing word
+       carries the slipped CRC bits, so the capture closes with a link error
+       on the CRC error, or clean where those bits happen to match
+     - as in the first row, or as a clean close; the ``MISALIGN`` bit
+       follows after the close
    * - A lane reset after that lane found a CRC error and before the deskew
        read its block-15 word
      - link error: on the CRC error if the deskew reads the word before
@@ -333,14 +355,21 @@ whether or not a capture counts it.
    * - A lane reset or a loss of alignment after the status closed with an
        error
      - stays closed with the error
-     - the lane's bits are set as the events arrive
+     - ``LOCK`` or ``MISALIGN`` set for a loss of lock or alignment; a lane
+       reset sets no ``LANE_ERR`` bit
+   * - A lane reset or a loss of alignment after the status closed clean
+     - stays clean, 16 coefficients sent
+     - ``LINK_ERROR`` clear, ``LANE_FAULT`` set; ``LOCK`` or ``MISALIGN``
+       set for a loss of lock or alignment, no ``LANE_ERR`` bit for a lane
+       reset
    * - A core reset after the error and before the iteration's end
      - the capture and the iteration stop at the reset, with neither an end
        nor a link error
-     - every register at its reset value (``STATUS``, ``IRQ_STATUS`` and
-       ``LANE_ERR`` clear), ``coef_valid`` low, the present set cleared;
-       the error is reported nowhere and a new ``START`` captures after a
-       new release
+     - every register at its reset value (``STATUS`` but its ``ALIGNED``
+       bits, which show the lanes, ``IRQ_STATUS`` and ``LANE_ERR`` clear),
+       ``coef_valid`` low, the present set cleared. The error is reported
+       nowhere. ``CAP_START`` and ``BULK_DELAY`` are 0 again, so write them
+       before the next ``START``, which captures after a new release
 
 APB access
 ----------
@@ -750,8 +779,11 @@ Where requests meet
    * - release pulse
      - a release while a lane is in reset or not aligned
      - the deskew ignores it and keeps waiting for all lanes to align and a
-       new release. An armed capture still takes it, finds no samples in
-       its observation window and ends with a link error.
+       new release. An armed capture still takes it as its start. If no
+       later release starts the deskew before the observation window's
+       first cycle, the window finds no samples and the capture ends with a
+       link error. If one does, the window holds that run's samples and the
+       capture can close clean.
    * - release pulse
      - a release while the deskew runs
      - the deskew ignores it. An armed capture takes it as its start.

@@ -105,7 +105,8 @@ compares them with the kept CRC at block 15.
 A result exists only when the previous multiblock was received whole while
 aligned. Alignment always starts with block 0, so this holds for every
 multiblock whose block 31 arrives while aligned. After alignment is lost, the
-first multiblock of the new alignment has no result.
+block-15 word of the first multiblock of the new alignment carries no
+result.
 
 A lane's result counts on its own: the deskew passes a failed result on
 whatever the other lanes carry in that multiblock, and a capture counts it
@@ -455,8 +456,11 @@ The first two include the 600 ps crossing bound and one cycle of
 synchronizer uncertainty. A lane that slips by a word while aligned keeps its
 own block count, so its words stay in the right slots and pass the reads. The
 slip is found at the lane's next block 31, up to 32 words later, and its
-samples up to the ``lane_fault`` are wrong. The CRC result of that multiblock
-is wrong as well, and the capture discards the window on the link error. A lane that fails before it has written a word has
+samples up to the ``lane_fault`` are wrong. That multiblock gets no CRC
+result, because the failed check at block 31 ends the alignment, and the
+result that it carries at block 15 for the multiblock before is wrong if the
+slip came before block 15. The capture discards the window on the link
+error. A lane that fails before it has written a word has
 that word's read at least eight core cycles later (see the release window),
 so ``lane_fault`` always comes before ``obs_crc_done`` of a multiblock whose
 block-15 word the lane did not write. After ``lane_fault`` the deskew

@@ -155,7 +155,7 @@ any of these while it is live:
        the window, also when another lane has no result there and
        ``obs_crc_done`` stays low (interface, *CRC results of a capture*)
 
-A ``lane_fault`` or CRC error between ``cap_arm`` and cycle 0 is ignored,
+A ``lane_fault`` or CRC error from ``cap_arm`` up to cycle 0 included is ignored,
 because the deskew only delivers samples after a fresh release. *Lane
 receivers, elastic buffers and deskew* shows that ``lane_fault`` always
 comes before the ``obs_crc_done`` of a multiblock whose block-15 word a
