@@ -16,6 +16,7 @@ include flow/eco.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include tb/latency.mk
+include tb/apb_order.mk
 
 # Regenerate the committed test vectors from the model
 vectors:

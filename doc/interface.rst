@@ -193,9 +193,9 @@ undefined until each reset has taken effect.
      - blocks count toward lock from the first edge out of reset
    * - ``prdata``, ``pready``, ``pslverr``, ``irq`` (``presetn``)
      - the bridge still ends an access, and opens a transfer whose setup
-       phase it samples at these edges. The core carries out one opened at
-       edge 1. One opened at edge 2 races the reset into the core and may
-       be dropped.
+       phase it samples at these edges. The core carries out such a
+       transfer once, whichever of the request and the reset reaches it
+       first.
      - low
      - the bridge opens no transfer before the first edge out of reset. A
        transfer whose setup phase is sampled earlier is opened at that edge,
@@ -378,8 +378,9 @@ The slave follows APB3. Addresses are byte addresses of 32-bit registers,
 and ``paddr[1:0]`` is ignored. An access ends in the access phase in which
 ``pready`` is high. ``ID`` answers with no wait state. Every other register
 lives in ``core_clk``, and an access to it crosses into the core and back,
-which takes two or three ``pclk`` wait states at the stated clock
-frequencies. ``pslverr`` is high with ``pready`` when the access failed. A
+which takes three ``pclk`` wait states at the stated clock
+frequencies. Because the answer crosses back through a synchronizer, no
+access to a core register ends sooner. ``pslverr`` is high with ``pready`` when the access failed. A
 failed write changes nothing, and a failed read returns 0, except for a
 transfer held across an APB reset (see *APB reset during a transfer*).
 
@@ -426,7 +427,7 @@ waits for ``pready``. The slave then keeps three rules:
 
 The outcome of a held transfer follows from the edge at which the bridge
 opens it (edge S) and from the edge at which its answer would have come
-(edge A, two or three edges after S). S is the edge at which the bridge
+(edge A, three edges after S). S is the edge at which the bridge
 samples the setup phase, or R of an earlier reset for a transfer that
 waited in that reset. Edges are numbered as in
 *Reset*, from the first ``pclk`` edge after ``presetn`` falls (edge 1); the
@@ -445,17 +446,13 @@ recovery time of a ``pclk`` edge, each case can move by one edge.
      - once
      - at A, before the reset takes effect
      - as without the reset
-   * - S at edge 1 or earlier, A at edge 3 or later
+   * - S at edge 2 or earlier, A at edge 3 or later
      - once
-     - at R
-     - 1, 0
-   * - S at edge 2
-     - once or not at all
      - at R
      - 1, 0
    * - S from edge 3 to the last edge before R
      - once, after the reset
-     - two or three edges after R
+     - three edges after R
      - as without the reset
    * - S at R or later
      - once
@@ -464,9 +461,8 @@ recovery time of a ``pclk`` edge, each case can move by one edge.
 
 The ``pready`` column gives the edge at which ``pready`` rises, and the
 master samples it at the next edge. A transfer answered with ``pslverr`` in
-the second row has run, and one in the third row may have run: a write has
-changed its register, a ``START`` has begun an iteration, and a
-``UC_DATA_HI`` access has stepped ``UC_ADDR``. Read the register back, or
+the second row has run: a write has changed its register, a ``START`` has
+begun an iteration, and a ``UC_DATA_HI`` access has stepped ``UC_ADDR``. Read the register back, or
 ``STATUS.BUSY`` after a ``START``, before you repeat such a transfer.
 ``ID``, and every access while the core is in reset, are answered by the
 bridge alone and have no effect: at S outside the reset, and at R for an S

@@ -142,7 +142,7 @@ eco-image: $(ECO_LAYOUT)
 ECO2_BUILD = $(BUILD)/eco2
 ECO2_VARIANT = eco2
 ECO2_CONFIG := signoff/fecht_dpd_eco2.toml
-ECO2_PATCHES = $(ECO_PATCHES) eco/crc_any_lane.patch
+ECO2_PATCHES = $(ECO_PATCHES) eco/crc_any_lane.patch eco/apb_reset_order_tb.patch
 ECO2_SOURCE = $(ECO2_BUILD)/source
 ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_SOURCE)/rtl/%,$(RTL_FILES))
 ECO2_SYNTH_NETLIST = $(ECO2_BUILD)/synth/fecht_dpd.v
@@ -245,7 +245,7 @@ eco2-bench: $(ECO2_SOURCE)/design.json
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2_bench
 
 # The ECO's part of continuous integration
-eco2-ci: eco2-start-bad eco2 eco2-bench eco2-equiv
+eco2-ci: eco2-start-bad eco2 eco2-bench eco2-equiv apb-order apb-order-bad
 
 # List the masks that the ECO changes against release 1.2 and release 1.1,
 # with every cell and placed instance held equal

@@ -30,7 +30,7 @@ and then does one of three things:
    * - any other word
      - loads ``req_addr``, ``req_write`` and ``req_wdata``, inverts
        ``req_toggle`` and waits for the answer
-     - 2 or 3
+     - 3
 
 The answer is taken when the synchronized ``ack_toggle`` changes while a
 request is pending. ``prdata`` and ``pslverr`` are loaded from the held
