@@ -9,8 +9,13 @@ domains. A second reading of the plan found the link-status, APB reset,
 reset synchronizer and buffer-fill cases at the end of the table. Rows 18
 to 28 come from a review of release 1.2's rule for an APB reset during a
 held transfer, which worked the commonest cases through the patched RTL in
-the bench before the layout was changed. Each finding below names the test
-or run that covers it.
+the bench before the layout was changed. Rows 30 and 31 come from the
+review of release 1.2, and rows 32 to 42 from a review of release 1.3's rule
+for a capture's CRC results (interface, *CRC results of a capture*), which
+worked the commonest cases through the patched RTL by reading and in a unit
+simulation; the cases in which rule and RTL agreed are in
+``runs/13_release_1_3.rst``. Each finding below names the test or run that
+covers it.
 A test that is written but has not yet passed is marked as open, with the
 entry in ``signoff/pending`` or in the run record that says so.
 
@@ -352,9 +357,161 @@ entry in ``signoff/pending`` or in the run record that says so.
        with itself. Found by the mutant draw with seed 5 (mutant 19, which
        drops the all-lanes term and behaves as the interface requires).
      - high
-     - Not fixed in release 1.2, whose change is the APB held transfer
-       alone. The deskew must raise ``obs_crc_err`` on any lane's CRC error
-       for that multiblock, and the lane unit's section must say so.
-     - Bench run ``crc_partial``: fails in its second round on release
-       1.1's RTL, whose deskew release 1.2 keeps. It is outside the run list, which holds the
-       most runs that sign-off takes, and stands in ``signoff/pending``.
+     - Fixed in release 1.3 by a metal-only change: the deskew raises
+       ``obs_crc_err`` on any lane's failed result, whatever the other
+       lanes carry (``eco/crc_any_lane.patch``). The interface's *CRC
+       results of a capture* and the lane unit's section now state one
+       rule. Release 1.2 does not have the fix.
+     - Bench run ``link_hold +crc_rounds``, round ``crc_partial``: fails on
+       release 1.2's patched sources (``STATUS.LINK_ERROR`` 0, 16
+       coefficients sent) and passes on release 1.3's.
+   * - 30
+     - Row 3 of the table in *APB reset during a transfer* and the *Reset*
+       row for ``presetn`` gave "once or not at all" for a held transfer
+       that the bridge opens at edge 2, on the ground that the register
+       block can see the APB reset first and absorb the toggle (row 25).
+       The RTL simulation takes the toggle and the reset status at the same
+       core edge and never shows the other orders.
+     - low
+     - None needed in the RTL. ``accept`` in the register block has no term
+       of the APB reset status, so the block takes a new toggle in its
+       first cycle whenever it is idle, and a held transfer's toggle always
+       finds it idle. With the toggle taken before, with or after the reset
+       status, the transfer runs once, ``pready`` rises at R with
+       ``pslverr`` 1 and ``prdata`` 0, and ``held`` keeps it from being
+       opened again. The interface now says "once" for S at edge 2, and the
+       bench requires it.
+     - ``make apb-order``: the bridge and the register block with the
+       request toggle delayed against the reset status by -2 to +2 ns, 648
+       rounds of a DAMPING write, a START and ``UC_DATA_HI`` writes and
+       reads, every round ran once. ``make apb-order-bad`` fails on release
+       1.1's bridge. Bench run ``apb_replay +master_holds``, sweep of a
+       held DAMPING write: 15 points with S at edge 2, all ran once.
+   * - 31
+     - *APB access* promised two or three ``pclk`` wait states for a core
+       register, and the held-transfer table gave the answer two or three
+       edges after S or R. The bench saw three only. The answer toggle
+       crosses back through two ``pclk`` stages into a registered
+       ``pready``, so ``pready`` cannot rise before S + 3.
+     - low
+     - The interface and the bridge's section now say three. The slowest
+       answer, a ``UC_DATA_LO`` read, toggles ``ack_toggle`` at most nine
+       core cycles (6.1 ns) after S, or 7.1 ns with the 1,000 ps crossing
+       bound, so it is always caught at S + 1 and no access takes four.
+     - Bench run ``apb``, wait-state sweep: six paths through the core over
+       eight ``core_clk`` phase bins, 231 accesses, all with three wait
+       states, which the bench now requires of every core access. Bench
+       run ``apb_replay +master_holds``: every held transfer that the core
+       answered got ``pready`` three edges after S or R.
+   * - 32
+     - The bench run that tells release 1.3 from 1.2 (``crc_partial``) was
+       outside sign-off's run list, so no sign-off run would have shown
+       the fault or its fix.
+     - medium
+     - Fixed: the cases of *CRC results of a capture* are 19 rounds of the
+       listed run ``link_hold +crc_rounds``, after its own checks.
+     - Bench run ``link_hold +crc_rounds``: every round passes on release
+       1.3's sources; on release 1.2's, ``crc_partial`` fails and so does
+       one check of the next round, which reads the previous round's link
+       error.
+   * - 33
+     - The multiblock before the window whose result counts can lie before
+       the run: the lanes that were aligned before the release report, in
+       the run's first multiblock, the CRC of a multiblock that the deskew
+       never read, and the capture then discards a window whose own data
+       passed. The rule did not say so.
+     - low
+     - Fixed in the interface: the rule names this case. The design keeps
+       it, because the capture cannot tell which multiblock a result
+       belongs to.
+     - Bench run ``link_hold +crc_rounds``, round ``crc_window_start``.
+   * - 34
+     - A lane fault in the word cycle of a failed block-15 word masks the
+       CRC report (``word_first`` needs no fault), and the capture closes
+       one cycle later on the lane fault. The rule did not decide this.
+     - low
+     - Fixed in the interface: a faulted word cycle reports nothing, and
+       the lane fault closes the capture.
+     - Reasoned from ``dpd_deskew``, and seen in a unit simulation of the
+       deskew and the capture that is not part of the repository. No
+       listed bench round drives it.
+   * - 35
+     - A lane fault in capture cycle 0 (the release cycle) is ignored and
+       one in cycle 1 counts. The interface said "between the release and
+       that point" and the capture section "between ``cap_arm`` and cycle
+       0", which leave cycle 0 open.
+     - low
+     - Fixed in the interface and the capture section: faults count from
+       cycle 1.
+     - Reasoned from ``dpd_capture`` (``live`` is set at the edge after
+       cycle 0), and seen in the unit simulation above. No listed bench
+       round drives it.
+   * - 36
+     - *Where requests meet* said that a capture whose release the deskew
+       ignores (a lane in reset or not aligned) ends with a link error. A
+       later release that starts the deskew before the window fills the
+       window, and the capture can close clean.
+     - medium
+     - Fixed in the interface: the row gives both outcomes. The design is
+       unchanged, because the later release keeps the samples aligned to
+       the transmitter's multiblock.
+     - Seen in the unit simulation above (clean close). No listed bench
+       round drives it.
+   * - 37
+     - The rule's row for a lost lock or alignment said "``RUNNING`` low",
+       which holds only until the deskew is armed and released again; a
+       loss of lock sets only ``LOCK``; and a slip inside the closing
+       multiblock was not decided.
+     - low
+     - Fixed in the interface: the row names the bits, ``RUNNING`` until
+       the next release, and a row for the slip, which the lane finds at
+       block 31, after the close.
+     - Bench run ``link_hold +crc_rounds``, rounds ``misalign_in_window``
+       and ``lock_in_window``. The slip inside the closing multiblock is
+       not driven.
+   * - 38
+     - The rule had no row for a lane reset or a loss of alignment after a
+       clean close, and its row after an error close said that the lane's
+       bits are set, while a lane reset sets no ``LANE_ERR`` bit.
+     - low
+     - Fixed in the interface: a row for the clean close, and both rows
+       say that a lane reset sets no ``LANE_ERR`` bit.
+     - Bench run ``link_hold +crc_rounds``, rounds ``faults_after_close``
+       and ``faults_after_clean_close``.
+   * - 39
+     - The rule's row for a core reset said that ``STATUS`` is clear, but
+       its ``ALIGNED`` bits show the lanes, and it did not say that
+       ``CAP_START`` and ``BULK_DELAY`` return to 0 before the next
+       ``START``.
+     - low
+     - Fixed in the interface.
+     - Bench run ``link_hold +crc_rounds``, rounds ``core_reset_before_read``,
+       ``core_reset_after_error`` and ``start_after_core_reset``.
+   * - 40
+     - The lane unit's section said that the CRC result of a slipped
+       multiblock is wrong. The failed check at block 31 ends the
+       alignment, so that multiblock gets no result at all; only the
+       result that it carries for the multiblock before can be wrong.
+     - low
+     - Fixed in the lane unit's section.
+     - Reasoned from ``dpd_lane_rx`` (``crc_valid``). Bench run
+       ``late_fault`` slips a lane and closes with a link error; it does
+       not check the lane's ``CRC`` bit.
+   * - 41
+     - Partial results that all pass (a lane without a result, the others
+       passing) had no row in the rule's table.
+     - low
+     - Fixed in the interface: a row, nothing is reported and the capture
+       goes on.
+     - Bench run ``link_hold +crc_rounds``, round ``crc_partial_clean``.
+   * - 42
+     - A lane reset that falls at the lane edge of the failed block-15
+       write crosses in the same synchronizer as the CRC event, so the
+       lane's ``CRC`` bit can go either way there.
+     - low
+     - None needed: the rule says that the bit is set only if the event
+       reached the core first, and the capture closes with a link error
+       in either order.
+     - Bench run ``link_hold +crc_rounds``, rounds ``lane_reset_fault_first``
+       and ``lane_reset_crc_first``, with the reset a quarter lane cycle
+       after an edge; the same-edge corner is not driven.

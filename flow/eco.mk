@@ -142,7 +142,8 @@ eco-image: $(ECO_LAYOUT)
 ECO2_BUILD = $(BUILD)/eco2
 ECO2_VARIANT = eco2
 ECO2_CONFIG := signoff/fecht_dpd_eco2.toml
-ECO2_PATCHES = $(ECO_PATCHES) eco/crc_any_lane.patch eco/apb_reset_order_tb.patch
+ECO2_BENCH_PATCHES = eco/apb_reset_order_tb.patch eco/crc_any_lane_tb.patch
+ECO2_PATCHES = $(ECO_PATCHES) eco/crc_any_lane.patch $(ECO2_BENCH_PATCHES)
 ECO2_SOURCE = $(ECO2_BUILD)/source
 ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_SOURCE)/rtl/%,$(RTL_FILES))
 ECO2_SYNTH_NETLIST = $(ECO2_BUILD)/synth/fecht_dpd.v
@@ -152,7 +153,7 @@ ECO2_LAYOUT = $(ECO2_BUILD)/final/fecht_dpd.def
 ECO2_GDS = $(ECO2_BUILD)/final/fecht_dpd.gds
 ECO2_NETLIST = $(ECO2_BUILD)/final/fecht_dpd.v
 
-.PHONY: eco2-source eco2-synth eco2-start eco2-start-bad eco2 eco2-equiv eco2-bench eco2-ci eco2-masks eco2-image
+.PHONY: eco2-source eco2-synth eco2-start eco2-start-bad eco2 eco2-equiv eco2-bench eco2-crc-bad eco2-ci eco2-masks eco2-image
 
 # Copy the sources with both releases' patches
 $(ECO2_SOURCE)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json $(ECO2_PATCHES)
@@ -240,12 +241,30 @@ eco2-equiv: $(ECO2_NETLIST) $(ECO2_INC_NETLIST) $(ECO2_SOURCE)/design.json
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN_NETLIST=$(ECO2_SYNTH_NETLIST) \
 	  EQUIV_NETLIST=$(ECO2_NETLIST) EQUIV_BUILD=$(ECO2_BUILD)/equiv_layout
 
+# Show the CRC rounds failing on release 1.2's RTL with release 1.3's bench
+ECO2_OLD_SOURCE = $(ECO2_BUILD)/old_source
+ECO2_OLD_FILES = $(patsubst rtl/%,$(ECO2_OLD_SOURCE)/rtl/%,$(RTL_FILES)) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(addprefix $(ECO2_OLD_SOURCE)/tb/,fecht_dpd_tb_pkg.sv lane_source.sv fecht_dpd_tb.sv)
+$(ECO2_OLD_SOURCE)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json $(ECO_PATCHES) $(ECO2_BENCH_PATCHES)
+	$(call eco_source,$(ECO2_OLD_SOURCE),$(ECO_PATCHES) $(ECO2_BENCH_PATCHES))
+
+eco2-crc-bad: $(ECO2_OLD_SOURCE)/design.json
+	@mkdir -p $(ECO2_BUILD)/crc_bad
+	@printf '%s\n' $(abspath $(ECO2_OLD_FILES)) > $(ECO2_BUILD)/crc_bad/files.f
+	@$(call simulate_four_state,$(ECO2_BUILD)/crc_bad/files.f,fecht_dpd_tb,1,+test=link_hold +crc_rounds +period_ns=0.678168) \
+	  > $(ECO2_BUILD)/crc_bad/run.log 2>&1 || true
+	@if grep -q "^BENCH PASS$$" $(ECO2_BUILD)/crc_bad/run.log; then echo "eco2-crc-bad: FAIL release 1.2's RTL passed"; exit 1; fi
+	@grep -q "^BENCH FAIL: .*crc_partial" $(ECO2_BUILD)/crc_bad/run.log || \
+	  { tail -10 $(ECO2_BUILD)/crc_bad/run.log; echo "eco2-crc-bad: FAIL the run did not fail in round crc_partial"; exit 1; }
+	@grep "^BENCH FAIL" $(ECO2_BUILD)/crc_bad/run.log | head -6
+	@echo "eco2-crc-bad: PASS round crc_partial failed on release 1.2's RTL, as it must"
+
 # Bench, design and lock checks on the patched RTL
 eco2-bench: $(ECO2_SOURCE)/design.json
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2_bench
 
 # The ECO's part of continuous integration
-eco2-ci: eco2-start-bad eco2 eco2-bench eco2-equiv apb-order apb-order-bad
+eco2-ci: eco2-start-bad eco2 eco2-bench eco2-equiv eco2-crc-bad apb-order apb-order-bad
 
 # List the masks that the ECO changes against release 1.2 and release 1.1,
 # with every cell and placed instance held equal
