@@ -212,7 +212,11 @@ A coefficient is transferred at a ``core_clk`` edge where ``coef_valid`` and
 ``coef_ready`` is low, ``coef_valid``, ``coef_addr`` and ``coef_data`` hold.
 An iteration whose capture closed clean sends its path's 16 coefficients in
 term order (``coef_addr`` = 16 path + term, term 0 first), each exactly once.
-An iteration whose capture closed with a link error sends nothing.
+An iteration whose capture closed with a link error sends nothing. The
+values are the candidates of the iteration's solve pass. A microcode
+program without a solve pass sends the candidates that the last solve pass
+left, and before the first one after power-up their values are undefined,
+because no reset clears the candidate store.
 ``coef_ready`` may be held low for any time, and the iteration then waits.
 
 Capture timing

@@ -1,6 +1,21 @@
 --- a/tb/fecht_dpd_tb.sv
 +++ b/tb/fecht_dpd_tb.sv
-@@ -1286,6 +1286,8 @@
+@@ -408,9 +408,13 @@
+       (coef_valid === 1'b1 && $stable(coef_addr) && $stable(coef_data)))
+     else fail("coefficient changed while not taken");
+ 
++  // Candidates that no solve pass has written since power-up are undefined
++  bit candidates_written = 1'b1;
++
+   coef_known: assert property (@(posedge core_clk)
+     disable iff (!checks_on || !core_rst_n)
+-    !$isunknown(coef_valid) && (coef_valid !== 1'b1 || !$isunknown({coef_addr, coef_data})))
++    !$isunknown(coef_valid) && (coef_valid !== 1'b1 ||
++      !$isunknown(coef_addr) && (!candidates_written || !$isunknown(coef_data))))
+     else fail("coefficient port unknown");
+ 
+   apb_answer_known: assert property (@(posedge pclk)
+@@ -1286,6 +1290,8 @@
      apb_expect(REG_CAP_START, params[1]);
      apb_expect(REG_BULK_DELAY, params[2]);
      apb_expect(REG_DAMPING, params[3]);
@@ -9,7 +24,7 @@
      apb_expect(REG_UC_ADDR, 32'd3);
      $display("%s: refusals while busy checked", test_name);
  
-@@ -1369,9 +1371,81 @@
+@@ -1369,9 +1375,81 @@
      $display("%s: core reset in the send checked", test_name);
    endtask
  
@@ -92,7 +107,7 @@
    task automatic test_lag();
      int cycles;
      load_case("lag_low");
-@@ -1394,6 +1468,13 @@
+@@ -1394,6 +1472,13 @@
      for (int term = 0; term < 16; term++)
        write_coefficient(term, '0);
      run_iteration(0, cycles);
@@ -106,7 +121,7 @@
    endtask
  
    // Check that a path 1 pass leaves the path 0 stores alone, then speed lane 2 up by 3,000 ppm after
-@@ -1528,6 +1609,7 @@
+@@ -1528,6 +1613,7 @@
      logic [31:0] value;
      logic [31:0] peak;
      longint multiblock;
@@ -114,7 +129,7 @@
      bit seen;
      int cycles;
      load_case("lane_faults");
-@@ -1564,6 +1646,46 @@
+@@ -1564,6 +1650,46 @@
      expect_lane_err(16'h0, "after lane 1 locked again");
      $display("%s: lock loss checked", test_name);
  
@@ -161,12 +176,15 @@
      // Send a wrong CRC on lane 3 outside any capture
      start_deskew();
      source3.crc_fault_multiblock = (word_index[3] >>> 5) + 1;
-@@ -1617,6 +1739,28 @@
+@@ -1617,6 +1743,32 @@
        fail($sformatf("%0d coefficients sent after a gap in ref_valid", got_addr.size()));
      $display("%s: gap in ref_valid checked", test_name);
  
 +    // Drop ref_valid for three cycles before the reference window and for three after it. No
-+    // window cycle is hit, so the capture must close clean and send.
++    // window cycle is hit, so the capture must close clean and send. The program has no solve
++    // pass and no earlier iteration of this run wrote the candidates, so only their count is
++    // judged.
++    candidates_written = 1'b0;
 +    begin_iteration(0);
 +    schedule_release(-1);
 +    while (core_cycle < release_cycle + 4)
@@ -185,6 +203,7 @@
 +    end_iteration(1'b0, peak, cycles);
 +    if (got_addr.size() != 16)
 +      fail($sformatf("%0d coefficients sent after gaps in ref_valid outside the window", got_addr.size()));
++    candidates_written = 1'b1;
 +    $display("%s: gaps in ref_valid outside the window checked", test_name);
 +
      // Release while lane 2 is held in reset, which the capture takes and the deskew ignores

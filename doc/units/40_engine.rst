@@ -398,6 +398,10 @@ capture. ``SEND`` then does one of two things.
 * Link closed with an error: nothing is sent and the candidates are
   dropped. The present set stays as it was.
 
+The candidates live in the factor store, which no reset clears. An
+iteration without a solve pass therefore sends what the last solve pass
+left, which is undefined before the first solve pass after power-up.
+
 The iteration's ``link_error`` output shows the recorded status from
 ``done`` on. ``coef_valid`` is low during and after a core reset. If
 ``coef_ready`` never rises the iteration does not end; a core reset ends it.
