@@ -197,3 +197,23 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,780 cells
+   * - ``13_release_1_3``
+     - 3b6513a
+     - selected sign-off checks of the second ECO (frozen, equiv, rtl,
+       structure, slack, electrical, routing, clocks); goals lacked the
+       bench and placement figures
+     - +16.5
+     - 0
+     - +14.7
+     - 0 (detailed)
+     - not run
+     - 19,780 cells
+   * - ``13_release_1_3``
+     - 7ff979c
+     - whole sign-off, second ECO, recorded
+     - +16.5
+     - 0
+     - +14.7
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
