@@ -1303,6 +1303,8 @@ lose a pin (``obs_valid``'s next state, the running term, ``position[1]``
 inverted and ``obs_crc_done``'s next state) and the cluster's tie. With as
 many neighbours again for the router, the estimate of rerouted nets is 16,
 and the sign-off configuration of the fix bounds ``nets_rerouted`` by it.
+The layout of the fix rerouted exactly the 8 touched nets
+(``runs/13_release_1_3.rst``).
 
 Layout results
 --------------
