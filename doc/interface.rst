@@ -280,12 +280,12 @@ and the lane fault closes the capture with a link error one cycle later.
 
 Every CRC error that the deskew reports from the first observation window
 cycle until the link status closes counts for the capture, whichever lanes
-it comes from, and closes it at once with a link error. Errors reported
+it comes from, and closes it at once with a link error. That includes the
+result for the multiblock before the run's first multiblock, which the
+lanes that were aligned before the release report in the run's first
+multiblock although the deskew never read that multiblock. Errors reported
 before the first window cycle, or after the status has closed, do not count
-for the capture. This includes the result for the multiblock before the
-run's first multiblock, which the lanes that were aligned before the
-release report in the run's first multiblock although the deskew never
-read that multiblock. The clean close needs complete results (the last
+for the capture. The clean close needs complete results (the last
 observation sample's multiblock checked on all four lanes); an error
 reported in the same word cycle as the complete results that would close
 it clean wins. A lane's ``LANE_ERR.CRC`` bit records the lane's own check,
