@@ -19,6 +19,9 @@ repository holds no tags, so check a release out by its commit.
    * - 1.2
      - 6616998
      - ``runs/12_release_1_2.rst``
+   * - 1.3
+     - 36d9f46
+     - ``runs/13_release_1_3.rst``
 
 Release 1.0
 -----------
@@ -210,6 +213,7 @@ What stays open
   capture with a link error, which the interface requires
   (``doc/design_review.rst``, row 29). It needs a change of the deskew's
   RTL. The run is outside the run list and stands in ``signoff/pending``.
+  Release 1.3 fixes it.
 - Sign-off's equivalence check cannot decide three CRC next states of lane
   2 against a whole synthesis of the patched RTL, so ``files.synth`` is the
   incremental synthesis, and the equivalence checker proves it and the
@@ -230,3 +234,94 @@ What stays open
 - The models leave out the crossing bounds (exceptions with ``-to``), and
   do not cover the capture cycle of scan.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 36d9f46. It is a metal-only change of release 1.2:
+a CRC error on any lane that the deskew reports from the first observation
+window cycle until the capture's link status closes ends the iteration with
+a link error, also when another lane has no CRC result for that multiblock
+(``doc/interface.rst``, CRC results of a capture; ``doc/design_review.rst``,
+row 29). ``make release`` in a clean
+checkout of that commit, with the locked limits beside it, rebuilt release
+1.1 and 1.2 and confirmed both DEF digests, applied the ECO and gave
+SIGNOFF PASS for ``fecht_dpd_eco2`` under the release bars with 30 checks
+passed, the frozen check passing against release 1.2's layout, the ECO's
+own targets met and the record compared with ``runs/signoff.csv``. Every
+project check of ``make checks`` passed on the ECO's layout, the spare
+report included, and ``make eco2-masks`` listed the masks against both
+earlier releases (``runs/13_release_1_3.rst``). Later commits change records
+and documents only. Release 1.2 stays buildable as the ECO's start.
+
+Release 1.2's final DEF (``build/eco/final/fecht_dpd.def``) is the start,
+and release 1.3's (``build/eco2/final/fecht_dpd.def``) has this digest:
+
+.. code-block:: text
+
+   release 1.3 final DEF sha256 77d9a35cdec83e6a86addb944f9f8164504501a18be03d132aeb301f34745184
+
+What it holds
+~~~~~~~~~~~~~
+
+- Release 1.1's RTL and scripts and release 1.2's patches and ECO, which
+  make rebuilds and checks against both digests above.
+- The deskew's RTL change (``eco/crc_any_lane.patch``) and three bench
+  patches (``eco/apb_reset_order_tb.patch``, ``eco/crc_any_lane_tb.patch``,
+  ``eco/mutant_tests_tb.patch``), applied after release 1.2's to a copy in
+  ``build/eco2/source``: the rule's 19 rounds in the listed run ``link_hold
+  +crc_rounds``, the APB reset order testbench (``make apb-order``), the
+  wait-state sweep, and the tests for the survivors of the draws with seeds
+  23 and 41.
+- The ECO (``flow/eco_crc_any_lane.tcl``): three spares of cluster
+  ``f109`` (NAND2, inverter, NOR2) rewired, 8 nets routed again, no cell
+  added, removed, resized or moved, the layers from V4 up unchanged, and
+  the masks M1 to M4 and V1 to V3 changed against release 1.2 (M1 to M5 and
+  V1 to V4 against release 1.1, ``make eco2-masks``).
+- The sign-off configuration ``signoff/fecht_dpd_eco2.toml`` with the
+  locked limits, its ``[frozen]`` table against release 1.2's layout and
+  its own targets (``nets_rerouted`` at most 16, the plan's estimate), and
+  the incremental synthesis of the RTL with both patches as
+  ``files.synth``.
+- The hand-off views of ``make handoff``, from the second ECO's layout,
+  with the spare list marking the 13 used spares of both ECOs.
+
+Figures
+~~~~~~~
+
+The README's target table gives every figure with its source. The main
+ones: setup slack +16.5 ps at SS, hold slack +14.7 ps at FF, ``core_clk``
+skew 39.8 ps and insertion 335.3 ps at SS, static drop 1.42% at most, Gray
+buses at most 182.7 ps and 38.9 ps of spread, 145.3 mW, 8 nets rerouted, 13
+spares used and 1,664 free, 27,858 core cycles an iteration and 30 core
+cycles from the lane pins to the capture. The deskew's worst setup slack
+stays +70.2 ps; ``obs_crc_err``'s own path went from +124.8 to +113.2 ps at
+SS (``runs/13_release_1_3.rst``).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Sign-off's ``rtl`` check rests 5 of 75,891 compare points (CRC bits of
+  lanes 1 and 2) on 20,000 random cycles, not on a proof, and its
+  ``equiv`` is judged against the incremental synthesis, as in release 1.2.
+- Bench cases of the CRC rule that no listed round drives: a lane slip
+  inside the closing multiblock, a lane fault in the word cycle of a failed
+  block-15 word, a lane fault in capture cycle 0, a capture whose release
+  the deskew ignored, and a lane reset at the very edge of the failed write
+  (``doc/design_review.rst``, rows 34 to 37 and 42).
+- Mutant survivors 1 and 98 of the default draw, 10, 94 and 100 of the
+  draw with seed 23 and 26, 92, 100 and 108 of the draw with seed 41, with
+  their reasons in ``tb/runs.txt``, which come from reading the RTL.
+- The free focus reach after both fixes: inverter 15.8 um, NAND2 16.3 um
+  and NOR2 16.7 um at the deskew, OR2 20.8 um at the bridge, against the
+  plan's 15 um (which holds over every spare of those kinds). The flop of
+  the bridge's ``held`` mark is in no scan chain (``doc/integration.rst``,
+  Test).
+- For the next base-layer release, unchanged by this ECO: the hold cells
+  placed before routing on the ``ref_data`` inputs, which leave setup at
+  +16.5 ps, and the capture registers' late clock branch; the spare flop
+  kind, whose ``DFFHQNx1`` master, with the reset synchronizers' flops,
+  carries the 155 V1.S.4 markers and which becomes ``SDFHx1`` so that a
+  later fix can join a chain by metal (``doc/plan.rst``, Metal-only fixes).
+  The DRC deck ran on 120 of the die's 600 windows.
+- The models leave out the crossing bounds (exceptions with ``-to``), and
+  do not cover the capture cycle of scan.

@@ -217,3 +217,12 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,780 cells
+   * - ``13_release_1_3`` (release)
+     - 36d9f46
+     - release sign-off of the second ECO from a clean checkout
+     - +16.5
+     - 0
+     - +14.7
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
