@@ -20,7 +20,9 @@ define synthesize
 endef
 
 # The stock flow, with the router in OpenROAD's place
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Its stage targets have no order among themselves, so one call runs them
+# one at a time (-j1), even under make -j.
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	FECHT_NETLIST=$(abspath $(SYNTH_NETLIST)) ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(DONT_USE)" \
