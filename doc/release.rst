@@ -251,7 +251,9 @@ own targets met and the record compared with ``runs/signoff.csv``. Every
 project check of ``make checks`` passed on the ECO's layout, the spare
 report included, and ``make eco2-masks`` listed the masks against both
 earlier releases (``runs/13_release_1_3.rst``). Later commits change records
-and documents only. Release 1.2 stays buildable as the ECO's start.
+and documents, and commit 0ea74a4 runs the flow's stage targets of one call
+in order under ``make -j``, which changes no layout; CI passed on a clean
+clone of it. Release 1.2 stays buildable as the ECO's start.
 
 Release 1.2's final DEF (``build/eco/final/fecht_dpd.def``) is the start,
 and release 1.3's (``build/eco2/final/fecht_dpd.def``) has this digest:

@@ -376,7 +376,23 @@ Its figures equal the record run's in the table above: mutants 29 of 30 and
 SS and FF, SLVT 4.31%, 16 chains flush, xprop, reset reach, loop slack
 +26.7 ps, the spare report, and the masks against release 1.2 (7 layers) and
 1.1 (9 layers) with ``gds-layers-bad`` failing as it must. Later commits
-change records and documents only.
+change records and documents, and commit 0ea74a4 runs the flow's stage
+targets of one call in order under ``make -j``, which changes no layout
+(see CI below).
+
+CI
+--
+
+``env -u HOME bash .ci/run`` on a clean clone of 9521d66 failed after 885 s:
+under ``make -j3`` the flow's fill stage ran beside the detailed route of
+the same call and found no routed database. Commit 0ea74a4 gives that call
+``-j1``. On a clean clone of 0ea74a4 the same command passed in 864 s; it
+built both ECOs through their routed databases (final DEFs equal to the
+release run's), ran ``signoff run --only lock,design,bench`` on
+``fecht_dpd_eco1`` and ``fecht_dpd_eco2`` (20 of 20 items each), proved
+the second ECO's netlist equal to release 1.3's RTL (``make eco2-equiv``),
+and ran ``eco2-start-bad``, ``eco2-crc-bad``, ``apb-order`` and
+``apb-order-bad``.
 
 Hand-off
 --------
