@@ -142,7 +142,7 @@ eco-image: $(ECO_LAYOUT)
 ECO2_BUILD = $(BUILD)/eco2
 ECO2_VARIANT = eco2
 ECO2_CONFIG := signoff/fecht_dpd_eco2.toml
-ECO2_BENCH_PATCHES = eco/apb_reset_order_tb.patch eco/crc_any_lane_tb.patch eco/mutant_tests_tb.patch
+ECO2_BENCH_PATCHES = eco/apb_reset_order_tb.patch eco/crc_any_lane_tb.patch eco/mutant_tests_tb.patch eco/crc_cases_tb.patch
 ECO2_PATCHES = $(ECO_PATCHES) eco/crc_any_lane.patch $(ECO2_BENCH_PATCHES)
 ECO2_SOURCE = $(ECO2_BUILD)/source
 ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_SOURCE)/rtl/%,$(RTL_FILES))
