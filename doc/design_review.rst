@@ -432,9 +432,17 @@ entry in ``signoff/pending`` or in the run record that says so.
      - low
      - Fixed in the interface: a faulted word cycle reports nothing, and
        the lane fault closes the capture.
-     - Reasoned from ``dpd_deskew``, and seen in a unit simulation of the
-       deskew and the capture that is not part of the repository. No
-       listed bench round drives it.
+     - Bench run ``link_hold +crc_rounds``, rounds ``lane_reset_step_1``
+       to ``lane_reset_step_15``. They step lane 2's reset one core cycle at
+       a time against the deskew's reads, between ``lane_reset_fault_first``
+       and ``lane_reset_crc_first``, by moving the release up to three
+       cycles, and every step closes with a link error, nothing sent and
+       lane 2's ``CRC`` bit set. In a probe run of the four-state
+       simulator (not part of the repository), step 12 put the deskew's
+       fault in the failed word's own cycle. The ports show the same
+       outcome whichever event closes the capture, so the order itself is
+       not checked: a scratch copy of the deskew that reports the CRC error
+       in a faulted word cycle passes the sweep.
    * - 35
      - A lane fault in capture cycle 0 (the release cycle) is ignored and
        one in cycle 1 counts. The interface said "between the release and
@@ -443,9 +451,12 @@ entry in ``signoff/pending`` or in the run record that says so.
      - low
      - Fixed in the interface and the capture section: faults count from
        cycle 1.
-     - Reasoned from ``dpd_capture`` (``live`` is set at the edge after
-       cycle 0), and seen in the unit simulation above. No listed bench
-       round drives it.
+     - Bench run ``link_hold +crc_rounds``, rounds ``fault_in_cycle_0`` and
+       ``fault_in_cycle_1``. A gap of eight words on lane 1 makes the
+       running deskew fault, and the capture is released in the cycle of
+       the lane fault or in the cycle before it. The first closes clean
+       with 16 coefficients and lane 1's ``LAP`` bit, the second with a
+       link error.
    * - 36
      - *Where requests meet* said that a capture whose release the deskew
        ignores (a lane in reset or not aligned) ends with a link error. A
@@ -455,8 +466,13 @@ entry in ``signoff/pending`` or in the run record that says so.
      - Fixed in the interface: the row gives both outcomes. The design is
        unchanged, because the later release keeps the samples aligned to
        the transmitter's multiblock.
-     - Seen in the unit simulation above (clean close). No listed bench
-       round drives it.
+     - Bench run ``link_hold +crc_rounds``, rounds
+       ``release_lane_in_reset`` and ``release_lane_unaligned``. In the
+       first, the capture is released with lane 1 in reset and a later
+       release starts the deskew before the window, so the capture closes
+       clean with 16 coefficients. In the second, lane 1 still hunts for
+       lock at the release and no later release comes, so the capture ends
+       with a link error, nothing sent and the present set unchanged.
    * - 37
      - The rule's row for a lost lock or alignment said "``RUNNING`` low",
        which holds only until the deskew is armed and released again; a
@@ -466,9 +482,12 @@ entry in ``signoff/pending`` or in the run record that says so.
      - Fixed in the interface: the row names the bits, ``RUNNING`` until
        the next release, and a row for the slip, which the lane finds at
        block 31, after the close.
-     - Bench run ``link_hold +crc_rounds``, rounds ``misalign_in_window``
-       and ``lock_in_window``. The slip inside the closing multiblock is
-       not driven.
+     - Bench run ``link_hold +crc_rounds``, rounds ``misalign_in_window``,
+       ``lock_in_window`` and ``slip_in_closing_multiblock``. The last slips
+       lane 2 by a word at block 6 of the closing multiblock and accepts
+       either outcome of the rule if ``LANE_ERR`` agrees with it and
+       ``MISALIGN`` is set. With the bench's stream it closes with a link
+       error and lane 2's ``CRC`` bit set.
    * - 38
      - The rule had no row for a lane reset or a loss of alignment after a
        clean close, and its row after an error close said that the lane's

@@ -41,8 +41,11 @@ clearing race and the suppression of events during resets.
 The bench
 ---------
 
-The run list holds 12 runs, sign-off's most, so the rule's cases are 19
-rounds of the listed run ``link_hold +crc_rounds``, after its own checks.
+The run list holds 12 runs, sign-off's most, so the rule's cases are 39
+captures in rounds of the listed run ``link_hold +crc_rounds``, after its
+own checks. The last 20 (``eco/crc_cases_tb.patch``) came after the first
+release run and drive the cases of rows 34 to 37, which that run left to a
+unit simulation outside the repository.
 Each round checks ``STATUS``, ``IRQ_STATUS``, the whole of ``LANE_ERR``, the
 coefficient port and the present set as the table gives them.
 
@@ -76,6 +79,21 @@ coefficient port and the present set as the table gives them.
    * - ``core_reset_before_read``, ``core_reset_after_error``,
        ``start_after_core_reset``
      - core resets around an error, then a new ``START``
+   * - ``release_lane_in_reset``, ``release_lane_unaligned``
+     - a release that the deskew ignores, with lane 1 in reset and a later
+       release before the window (clean close), or hunting for lock with
+       none (link error)
+   * - ``lane_reset_step_1`` to ``lane_reset_step_15``
+     - lane 2's reset stepped by a core cycle against the deskew's read of
+       its failed block-15 word (the release moved up to three cycles); step
+       12 puts the lane fault in that word's cycle
+   * - ``fault_in_cycle_0``, ``fault_in_cycle_1``
+     - a lane fault (an eight-word gap on lane 1) in capture cycle 0, which
+       does not count, and in cycle 1, which does
+   * - ``slip_in_closing_multiblock``
+     - lane 2 slips by a word at block 6 of the closing multiblock; either
+       outcome of the rule is accepted if ``LANE_ERR`` agrees, and the
+       bench's stream gives a link error with lane 2's ``CRC`` bit
 
 ``make eco2-crc-bad`` runs that list entry on release 1.2's patched RTL with
 release 1.3's bench, in the four-state simulator. It fails in round
@@ -89,14 +107,22 @@ release 1.3's bench, in the four-state simulator. It fails in round
    eco2-crc-bad: PASS round crc_partial failed on release 1.2's RTL, as it must
 
 The only other check that fails there is the start check of the next round,
-which expects ``crc_partial``'s link error to be held. On release 1.3's
-RTL every round passes. Not driven: a lane slip inside the closing
-multiblock, a lane fault in the word cycle of a failed block-15 word, a
-lane fault in capture cycle 0, a capture whose release the deskew ignored
-(rows 34 to 37), the lane reset at the very edge of the failed write (row
-42), and C + B of exactly 61 and 62. Five scratch copies of the RTL with one
-planted fault each failed at least one round; they are not part of the
-repository.
+which expects ``crc_partial``'s link error to be held; none of the 20 later
+rounds fails on release 1.2's RTL, since none needs partial results. On
+release 1.3's RTL every round passes. Not driven: the lane reset at the very
+edge of the failed write (row 42, a race of the simulator's time step), and
+C + B of exactly 61 and 62. The sweep of ``lane_reset_step_*`` cannot tell
+which event closed the capture, because the ports show the same outcome:
+a scratch deskew that reports the CRC error in a faulted word cycle passes
+it. Five scratch copies of the RTL with one planted fault each failed at
+least one of the first 19 rounds, and four more each failed one of the
+later rounds (``release_lane_in_reset``, ``release_lane_unaligned``,
+``fault_in_cycle_0``, ``slip_in_closing_multiblock``); none is part of the
+repository. In probe runs of the four-state simulator, also outside the
+repository, the capture took its start at the ignored release and the
+deskew's later one in ``release_lane_in_reset``, the lane fault fell in
+capture cycle 0 in ``fault_in_cycle_0``, and the sweep's faults fell at
+positions 49 to 63 of the multiblock, the failed word's read at 60.
 
 The review of release 1.2 asked for both orders of an APB reset against a
 transfer opened at edge 2, and for two wait states. A unit testbench
