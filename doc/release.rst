@@ -20,7 +20,7 @@ repository holds no tags, so check a release out by its commit.
      - 6616998
      - ``runs/12_release_1_2.rst``
    * - 1.3
-     - 36d9f46
+     - 8e286d1
      - ``runs/13_release_1_3.rst``
 
 Release 1.0
@@ -237,7 +237,7 @@ What stays open
 Release 1.3
 -----------
 
-Release 1.3 is commit 36d9f46. It is a metal-only change of release 1.2:
+Release 1.3 is commit 8e286d1. It is a metal-only change of release 1.2:
 a CRC error on any lane that the deskew reports from the first observation
 window cycle until the capture's link status closes ends the iteration with
 a link error, also when another lane has no CRC result for that multiblock
@@ -251,9 +251,10 @@ own targets met and the record compared with ``runs/signoff.csv``. Every
 project check of ``make checks`` passed on the ECO's layout, the spare
 report included, and ``make eco2-masks`` listed the masks against both
 earlier releases (``runs/13_release_1_3.rst``). Later commits change records
-and documents, and commit 0ea74a4 runs the flow's stage targets of one call
-in order under ``make -j``, which changes no layout; CI passed on a clean
-clone of it. Release 1.2 stays buildable as the ECO's start.
+and documents only. A first release run, of commit 36d9f46, gave the same
+result and the same final DEF before the bench gained 20 CRC rounds and
+``make -j`` ran a flow call's stages in order. Release 1.2 stays buildable
+as the ECO's start.
 
 Release 1.2's final DEF (``build/eco/final/fecht_dpd.def``) is the start,
 and release 1.3's (``build/eco2/final/fecht_dpd.def``) has this digest:
@@ -267,13 +268,13 @@ What it holds
 
 - Release 1.1's RTL and scripts and release 1.2's patches and ECO, which
   make rebuilds and checks against both digests above.
-- The deskew's RTL change (``eco/crc_any_lane.patch``) and three bench
+- The deskew's RTL change (``eco/crc_any_lane.patch``) and four bench
   patches (``eco/apb_reset_order_tb.patch``, ``eco/crc_any_lane_tb.patch``,
-  ``eco/mutant_tests_tb.patch``), applied after release 1.2's to a copy in
-  ``build/eco2/source``: the rule's 19 rounds in the listed run ``link_hold
-  +crc_rounds``, the APB reset order testbench (``make apb-order``), the
-  wait-state sweep, and the tests for the survivors of the draws with seeds
-  23 and 41.
+  ``eco/mutant_tests_tb.patch``, ``eco/crc_cases_tb.patch``), applied after
+  release 1.2's to a copy in ``build/eco2/source``: the rule's 39 captures
+  in the listed run ``link_hold +crc_rounds``, the APB reset order testbench
+  (``make apb-order``), the wait-state sweep, and the tests for the
+  survivors of the draws with seeds 23 and 41.
 - The ECO (``flow/eco_crc_any_lane.tcl``): three spares of cluster
   ``f109`` (NAND2, inverter, NOR2) rewired, 8 nets routed again, no cell
   added, removed, resized or moved, the layers from V4 up unchanged, and
@@ -305,11 +306,11 @@ What stays open
 - Sign-off's ``rtl`` check rests 5 of 75,891 compare points (CRC bits of
   lanes 1 and 2) on 20,000 random cycles, not on a proof, and its
   ``equiv`` is judged against the incremental synthesis, as in release 1.2.
-- Bench cases of the CRC rule that no listed round drives: a lane slip
-  inside the closing multiblock, a lane fault in the word cycle of a failed
-  block-15 word, a lane fault in capture cycle 0, a capture whose release
-  the deskew ignored, and a lane reset at the very edge of the failed write
-  (``doc/design_review.rst``, rows 34 to 37 and 42).
+- Bench cases of the CRC rule that no listed round drives: a lane reset
+  at the very edge of the failed write (``doc/design_review.rst``, row 42),
+  and C + B of exactly 61 and 62. The rounds that put a lane fault in the
+  word cycle of a failed block-15 word (row 34) cannot show at the ports
+  whether the fault or the CRC error closed the capture.
 - Mutant survivors 1 and 98 of the default draw, 10, 94 and 100 of the
   draw with seed 23 and 26, 92, 100 and 108 of the draw with seed 41, with
   their reasons in ``tb/runs.txt``, which come from reading the RTL.

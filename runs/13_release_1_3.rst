@@ -176,6 +176,11 @@ and the last with every patch of release 1.3.
      - 29 of 30
      - 17 of 20 (2 proved equivalent, 1 set aside by the draw's rule)
      - 26, 92, 100, 108
+   * - seed 41, with the 20 later CRC rounds (the same command with
+       ``-j 6`` at commit 8e286d1, 15 minutes)
+     - 29 of 30
+     - 17 of 20 (2 proved equivalent, 1 set aside)
+     - 26, 92, 100, 108
 
 The new checks are rounds of the listed runs ``apb`` (the FIR taps read back
 after refused writes), ``lane_faults`` (15 invalid headers in a row, two
@@ -377,8 +382,39 @@ lost more than 5 ps.
 Release run
 -----------
 
-``make release TOOL_THREADS=8 FLOW_THREADS=8`` from a clean checkout of
-commit 36d9f46, with the locked limits beside it, took 72 minutes. It
+The release is commit 8e286d1. ``make release TOOL_THREADS=8
+FLOW_THREADS=8`` from a clean checkout of it, with the locked limits beside
+it, took 66 minutes and gave the result below, with the bench patch of the
+20 later CRC rounds (``eco/crc_cases_tb.patch``) in the sources:
+
+.. code-block:: text
+
+   check-start: release 1.1 sha256 cf42a9f29a2ecccbe767dd430a82c052a107456a6a86d279875ddf64231a0f54
+   check-start: PASS
+   check-start: release 1.2 sha256 c90f74f5fb809c7d7a907e206e301326272a494b4c13d25931ac70c09085f286
+   check-start: PASS
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       16 of 16 items passed, 318 s
+   PASS  bench        20 of 20 items passed, 1214 s
+   PASS  coverage     3 of 3 items passed, 1852 s
+   PASS  mutants      2 of 2 items passed, 2874 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fecht_dpd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The second ECO's final DEF equals the record run's byte for byte (sha256
+77d9a35c...), so every layout figure of the record run stands. Gate
+simulation passed all 12 runs on both netlists from four starts each
+(``link_hold +crc_rounds`` now 415 us of simulated time), mutants 29 of 30
+and 19 of 20 (survivors 1 and 98), coverage 99.76% of lines and 98.93% of
+branches. Every own check passed, as in the first release run below, and
+``make eco2-masks`` again listed 7 layers against release 1.2 and 9 against
+release 1.1, with ``gds-layers-bad`` failing. Later commits change records
+and documents only.
+
+The first release run, of commit 36d9f46, came before the 20 later CRC
+rounds. ``make release TOOL_THREADS=8 FLOW_THREADS=8`` from a clean
+checkout of commit 36d9f46, with the locked limits beside it, took 72 minutes. It
 rebuilt release 1.1 and release 1.2 and confirmed both digests, applied the
 ECO, whose final DEF equals the record run's byte for byte (sha256
 77d9a35c...), and judged the final bench, all three bench patches included:
@@ -419,6 +455,14 @@ release run's), ran ``signoff run --only lock,design,bench`` on
 the second ECO's netlist equal to release 1.3's RTL (``make eco2-equiv``),
 and ran ``eco2-start-bad``, ``eco2-crc-bad``, ``apb-order`` and
 ``apb-order-bad``.
+
+CI on commit ad7904b stopped after 643 s with no space left on the
+machine's disk, while the flow wrote the first ECO's final database. Old
+build folders outside the repository had filled it. Once they were
+removed, the same command on a clean clone of ad7904b passed in 12
+minutes. ``.ci/run`` now stops at its start when less than 15 GB are free
+under ``build/`` (commit ccd9f16; seen failing with ``CI_MIN_FREE_GB`` set
+above the free space).
 
 Hand-off
 --------

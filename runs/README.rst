@@ -226,3 +226,13 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,780 cells
+   * - ``13_release_1_3`` (release)
+     - 8e286d1
+     - release sign-off of the second ECO from a clean checkout, with the
+       20 later CRC rounds
+     - +16.5
+     - 0
+     - +14.7
+     - 0 (detailed)
+     - 0 judged
+     - 19,780 cells
