@@ -468,12 +468,16 @@ Hand-off
 --------
 
 ``make handoff handoff-check-bad HANDOFF_SPEF_DIR=build/signoff/full/parasitics
-TOOL_THREADS=4`` on the second ECO's database with that run's parasitics:
+TOOL_THREADS=4`` in the checkout of the release run of 8e286d1, on the
+second ECO's database with that run's parasitics:
 the pin check passed (568 signal pins, ``VDD`` and ``VSS`` on M8 and M9),
 the models agreed with flat timing within 0.45 ps in ``func`` and 0.67 ps in
 ``shift`` at SS, TT and FF, and the spare list holds 1,677 spares with the
 13 of both fixes marked used. Every bad case of ``handoff-check-bad``
-failed, as it must.
+failed, as it must. Each corner's model is written in a session with only
+that corner loaded, so the fast view carries fast delays (``coef_valid``
+clock to output at most 304.0 ps at FF against 493.4 ps at SS, flat and
+model within 0.45 ps at each).
 
 What stays open
 ---------------
