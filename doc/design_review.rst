@@ -408,8 +408,9 @@ entry in ``signoff/pending`` or in the run record that says so.
        outside sign-off's run list, so no sign-off run would have shown
        the fault or its fix.
      - medium
-     - Fixed: the cases of *CRC results of a capture* are 19 rounds of the
-       listed run ``link_hold +crc_rounds``, after its own checks.
+     - Fixed: the cases of *CRC results of a capture* are rounds of the
+       listed run ``link_hold +crc_rounds`` (39 captures), after its own
+       checks.
      - Bench run ``link_hold +crc_rounds``: every round passes on release
        1.3's sources; on release 1.2's, ``crc_partial`` fails and so does
        one check of the next round, which reads the previous round's link
