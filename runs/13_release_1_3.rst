@@ -414,10 +414,11 @@ and documents only.
 
 The first release run, of commit 36d9f46, came before the 20 later CRC
 rounds. ``make release TOOL_THREADS=8 FLOW_THREADS=8`` from a clean
-checkout of commit 36d9f46, with the locked limits beside it, took 72 minutes. It
-rebuilt release 1.1 and release 1.2 and confirmed both digests, applied the
+checkout of commit 36d9f46, with the locked limits beside it, took 72
+minutes. It rebuilt release 1.1 and release 1.2 and confirmed both digests, applied the
 ECO, whose final DEF equals the record run's byte for byte (sha256
-77d9a35c...), and judged the final bench, all three bench patches included:
+77d9a35c...), and judged the bench of that commit, its three bench patches
+included:
 
 .. code-block:: text
 
