@@ -463,7 +463,9 @@ build folders outside the repository had filled it. Once they were
 removed, the same command on a clean clone of ad7904b passed in 12
 minutes. ``.ci/run`` now stops at its start when less than 15 GB are free
 under ``build/`` (commit ccd9f16; seen failing with ``CI_MIN_FREE_GB`` set
-above the free space).
+above the free space). On a clean clone of d374f8a, with the 20 later CRC
+rounds, the same command passed in 698 s; both ECOs' final DEFs equal the
+release run's, and the bench of ``fecht_dpd_eco2`` passed 20 of 20 items.
 
 Hand-off
 --------
