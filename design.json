@@ -114,9 +114,9 @@
       "+test=backpressure",
       "+test=lag",
       "+test=overflow",
-      "+test=link_hold",
+      "+test=link_hold +crc_rounds",
       "+test=late_fault",
-      "+test=apb_replay",
+      "+test=apb_replay +master_holds",
       "+test=fill_check"
     ]
   },
