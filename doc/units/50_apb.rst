@@ -57,6 +57,45 @@ once with ``pslverr`` and leaves ``prdata`` at its reset value of 0. The
 interface's section *APB reset during a transfer* gives the outcome for
 each edge of the reset.
 
+The bridge's registers, all in ``pclk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - APB reset
+     - Loaded
+   * - ``pending``
+     - cleared
+     - set at ``setup`` for a core word out of the APB reset while the core
+       is up. Cleared by the answer or when the core is seen in reset.
+   * - ``held``
+     - none
+     - ``pending`` or (``held`` and ``penable``) at every edge
+   * - ``pready``, ``pslverr``, ``prdata``
+     - cleared
+     - with the answer, ``pready`` for one access-phase cycle. A replayed
+       access sets ``pready`` and ``pslverr`` and leaves ``prdata``.
+   * - ``req_toggle``
+     - none
+     - inverted at ``setup`` for a core word out of the APB reset. Held at
+       zero while the core is seen in reset.
+   * - ``req_addr``, ``req_write``, ``req_wdata``
+     - none
+     - from ``paddr[11:2]``, ``pwrite`` and ``pwdata`` at every
+       ``setup``
+   * - ``ack_seen``
+     - none
+     - the synchronized ``ack_toggle`` at every edge
+   * - ``irq``
+     - cleared
+     - the synchronized ``irq_level`` while the core is up
+
+``setup`` is high in every cycle with ``psel`` high and ``pending``,
+``pready`` and ``replay`` low, the APB reset included, and ``replay`` is
+``held`` and ``penable``. A cycle with ``psel`` and ``replay`` high and
+``pending`` and ``pready`` low is a replayed access.
+
 Register block
 --------------
 
@@ -204,4 +243,8 @@ microcode write pending across a core reset, an APB reset swept over 60
 points, an access in the first cycle after each reset and both resets
 together at the minimum length), the capture unit (``capture_tb``) and the
 assembled top (``top_tb``). ``make -C tests/unit/top`` runs them in
-Verilator and in the four-state simulator.
+Verilator and in the four-state simulator. The held-transfer rule is tested
+by the top-level testbench's listed run ``apb_replay +master_holds``
+(``tb/runs.txt``) and by ``make apb-order``, which runs the bridge and the
+register block with the request toggle delayed against the APB reset
+status in both orders.
