@@ -7,17 +7,27 @@ crossings, the sizing parameter against the cell estimate, the capture
 windows against the loop delay, and the resets and pointers across the clock
 domains. A second reading of the plan found the link-status, APB reset,
 reset synchronizer and buffer-fill cases at the end of the table. Rows 18
-to 28 come from a review of release 1.2's rule for an APB reset during a
-held transfer, which worked the commonest cases through the patched RTL in
-the bench before the layout was changed. Rows 30 and 31 come from the
-review of release 1.2, and rows 32 to 42 from a review of release 1.3's rule
-for a capture's CRC results (interface, *CRC results of a capture*), which
-worked the commonest cases through the patched RTL by reading and in a unit
-simulation; the cases in which rule and RTL agreed are in
-``runs/13_release_1_3.rst``. Each finding below names the test or run that
-covers it.
-A test that is written but has not yet passed is marked as open, with the
-entry in ``signoff/pending`` or in the run record that says so.
+to 28 come from a review of the rule for an APB reset during a held
+transfer (interface, *APB reset during a transfer*), which release 1.2
+added. It worked the commonest cases through the RTL with the bridge's
+``held`` mark in the testbench before the layout was changed. Rows 30 and
+31 come from the review of release 1.2, and rows 32 to 42 from a review of
+the rule for a capture's CRC results (interface, *CRC results of a
+capture*), which release 1.3 added. That review worked the commonest cases
+through the RTL by reading and in a unit simulation, and the cases in which
+rule and RTL agreed are in ``runs/13_release_1_3.rst``.
+
+Releases 1.2 and 1.3 made both changes in metal on release 1.1's base
+layers. Since release 2.0 they are part of the RTL: the ``held`` mark in
+``rtl/dpd_apb_bridge.sv`` and the any-lane ``obs_crc_err`` in
+``rtl/dpd_deskew.sv``. Where a row names the RTL of release 1.1 or 1.2, it
+means the RTL before the change. The bench runs named below are those of
+``tb/runs.txt`` on ``rtl/``. They last passed in release 1.3's release run
+(``runs/13_release_1_3.rst``, commit 8e286d1), whose patched RTL and bench
+commit 4fb3816 took into ``rtl/`` and ``tb/`` unchanged. Each finding names
+the test or run that covers it. A test that is written but has not yet
+passed is marked as open, with the entry in ``signoff/pending`` or in the
+run record that says so.
 
 .. list-table::
    :header-rows: 1
@@ -169,13 +179,14 @@ entry in ``signoff/pending`` or in the run record that says so.
        could have one write run twice, because the bridge may open the
        transfer in the two ``pclk`` edges before the reset takes effect and
        again after it. Release 1.1 required the master to be reset with the
-       bus. Release 1.2 fixes it with the bridge's ``held`` mark, a
-       metal-only change (rows 18 to 28).
+       bus. Release 1.2 added the bridge's ``held`` mark (rows 18 to 28),
+       which is in ``rtl/dpd_apb_bridge.sv`` (``held`` and ``replay``,
+       lines 57 to 67, and the replayed answer, lines 114 to 116).
      - Bench run ``apb_replay``: an APB reset at each of 123 ``pclk``
        phases around a START and a microcode data write; no START and no
        write runs twice. The held-master variant (``+master_holds``) failed
-       at 15 phases on release 1.1 and is in release 1.2's run list, where
-       it passes (row 18).
+       at 15 phases on release 1.1's RTL, and it is the listed run
+       ``apb_replay +master_holds`` (row 18).
    * - 16
      - Each reset synchronizer's output came straight from its
        asynchronously cleared stages, so the assertion reached every
@@ -213,15 +224,17 @@ entry in ``signoff/pending`` or in the run record that says so.
        opens the held transfer again at R. The write then steps ``UC_ADDR``
        twice, and the answer comes at edge 10 with ``pslverr`` 0.
      - high
-     - The ``held`` register of the patch. Holds at all 123 phases for
-       each kind. 64 phases answer before the reset (row 1 of the table).
-       29 have S at edge 0 or 1 and 15 have S at edge 2, and all of these
-       get ``pready`` at R (edge 7) with ``pslverr`` 1 and ``prdata`` 0 and
-       ran once. 15 have S at edge 3 and are answered at edge 10 as without
-       the reset. On release 1.1 the run fails at 44 of the 123 phases for
-       each kind, all of them with S at edge 0, 1 or 2.
+     - The ``held`` register, a metal-only change in release 1.2 and in
+       the RTL since release 2.0 (``rtl/dpd_apb_bridge.sv``, lines 57 to
+       67 and 114 to 116). Holds at all 123 phases for each kind. 64
+       phases answer before the reset (row 1 of the table). 29 have S at
+       edge 0 or 1 and 15 have S at edge 2, and all of these get
+       ``pready`` at R (edge 7) with ``pslverr`` 1 and ``prdata`` 0 and
+       ran once. 15 have S at edge 3 and are answered at edge 10 as
+       without the reset. On release 1.1 the run fails at 44 of the 123
+       phases for each kind, all of them with S at edge 0, 1 or 2.
      - Bench run ``apb_replay +master_holds``: fails on release 1.1's RTL
-       and passes on the patched RTL.
+       and passes on ``rtl/``.
    * - 19
      - A held transfer whose setup phase falls in the reset or at its end,
        from one to six edges after edge 3 (R at S + 3 down to S - 2). The
@@ -274,8 +287,9 @@ entry in ``signoff/pending`` or in the run record that says so.
        without the reset (15 phases of each kind). ``ID`` is answered at S
        for S up to edge 2 and at R for S in the reset, always with ``ID``
        and ``pslverr`` 0. The new assertion that no ``pready`` is high
-       outside an access phase never fired on the patched RTL. It fired on
-       a bridge copy that does not clear ``pready`` when ``psel`` falls.
+       outside an access phase never fired on the RTL with the ``held``
+       mark. It fired on a bridge copy that does not clear ``pready`` when
+       ``psel`` falls.
      - Bench run ``apb_replay +master_holds`` (sweep "ID read" and the
        assertion ``apb_ready_in_access``).
    * - 24
@@ -339,13 +353,16 @@ entry in ``signoff/pending`` or in the run record that says so.
        from opening a transfer.
      - low
      - None needed. ``held`` takes ``pending``, which the APB reset clears,
-       at the first edge with ``penable`` low. Every transfer's setup phase
-       has ``penable`` low, and so does the idle bus after power-up. This
+       at the first edge with ``penable`` low (``rtl/dpd_apb_bridge.sv``,
+       line 61). Every transfer's setup phase has ``penable`` low, and so
+       does the idle bus after power-up. This
        was reasoned first. The bench's own runs were RTL runs with
        Verilator's random initial values.
-     - Sign-off's ``gatesim`` on the ECO's netlist, which repeats the runs
-       from random starts and from all ones: 24 of 24 items passed in the
-       sign-off run of ``runs/12_release_1_2.rst``.
+     - Sign-off's ``gatesim``, which repeats the runs on the netlists from
+       random starts and from all ones. It passed 24 of 24 items on the
+       netlists of release 1.2 (``runs/12_release_1_2.rst``) and of release
+       1.3 (``runs/13_release_1_3.rst``). Release 2.0's netlists, built from
+       ``rtl/``, get it in that release's sign-off run.
    * - 29
      - A lane reports a CRC error for the multiblock that the observation
        window starts in, while another lane has no CRC result for it,
@@ -357,14 +374,18 @@ entry in ``signoff/pending`` or in the run record that says so.
        with itself. Found by the mutant draw with seed 5 (mutant 19, which
        drops the all-lanes term and behaves as the interface requires).
      - high
-     - Fixed in release 1.3 by a metal-only change: the deskew raises
-       ``obs_crc_err`` on any lane's failed result, whatever the other
-       lanes carry (``eco/crc_any_lane.patch``). The interface's *CRC
-       results of a capture* and the lane unit's section now state one
-       rule. Release 1.2 does not have the fix.
-     - Bench run ``link_hold +crc_rounds``, round ``crc_partial``: fails on
-       release 1.2's patched sources (``STATUS.LINK_ERROR`` 0, 16
-       coefficients sent) and passes on release 1.3's.
+     - Fixed in release 1.3 by a metal-only change, and in the RTL since
+       release 2.0: the deskew raises ``obs_crc_err`` on any lane's failed
+       result, whatever the other lanes carry
+       (``rtl/dpd_deskew.sv``, the load of ``obs_crc_err`` near line 158).
+       The interface's *CRC results of a capture* and the lane unit's
+       section now state one rule. Releases 1.2 and earlier do not have the
+       fix.
+     - Bench run ``link_hold +crc_rounds``, round ``crc_partial``: passes
+       on ``rtl/``. It failed on release 1.2's RTL (``STATUS.LINK_ERROR``
+       0 and 16 coefficients sent, ``runs/13_release_1_3.rst``), and
+       ``make crc-bad`` runs it on the deskew with the all-lanes term put
+       back, where it must fail.
    * - 30
      - Row 3 of the table in *APB reset during a transfer* and the *Reset*
        row for ``presetn`` gave "once or not at all" for a held transfer
