@@ -556,3 +556,21 @@ run record that says so.
      - Bench run ``link_hold +crc_rounds``, rounds ``lane_reset_fault_first``
        and ``lane_reset_crc_first``, with the reset a quarter lane cycle
        after an edge; the same-edge corner is not driven.
+   * - 43
+     - The APB unit's section said that a master leaving reset with
+       ``presetn`` can start a transfer while the bridge "still waits two
+       ``pclk`` edges in its reset synchronizer", and that opening it in
+       the access phase "adds one wait state". Since the retime flops of
+       row 16, ``u_pclk_reset_sync`` (``rtl/fecht_dpd.sv``, two stages,
+       with the two ``retime`` flops of ``rtl/dpd_reset_sync.sv``) holds
+       the bridge in reset up to the fourth ``pclk`` edge after
+       ``presetn`` rises. A transfer that waited is opened at the fifth
+       (R), with one more wait state for each edge between its setup phase
+       and R, as the interface's *Reset* table already gave.
+     - low
+     - Fixed in the APB unit's section, which now gives R and the wait
+       states as the interface does. The RTL is unchanged.
+     - Read from ``rtl/dpd_reset_sync.sv`` and ``rtl/dpd_apb_bridge.sv``.
+       Bench run ``apb_replay +master_holds``, sweeps marked "early reset"
+       (row 19), in which a transfer whose setup phase falls in the reset
+       is opened at R and answered at R + 3.

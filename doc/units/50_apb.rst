@@ -40,9 +40,12 @@ ends it with ``pslverr`` and ``prdata`` = 0 instead. ``pready``, ``pslverr``,
 ``prdata`` and ``irq`` are registers.
 
 An APB master that leaves reset with ``presetn`` can start a transfer while
-the bridge still waits two ``pclk`` edges in its reset synchronizer. To keep
-that transfer, the bridge also opens a transfer in the access phase when it
-missed the setup phase, which adds one wait state.
+the bridge is still held in reset. The bridge's reset passes two
+synchronizer stages and two retime flops, so its first edge out of reset
+is the fifth ``pclk`` edge after ``presetn`` rises (R). To keep such a
+transfer, the bridge also opens a transfer in the access phase when it
+missed the setup phase. It opens it at R, with one more wait state for each
+edge between the setup phase and R.
 
 A master that is not reset with ``presetn`` holds its transfer across the
 reset, and the bridge must then not open it a second time. The register
