@@ -7,13 +7,9 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 
 # Inputs from the flow
-# They are taken as the flow left them, and never rebuilt from here. The
-# released layout is the second ECO's (release 1.3); release 1.2's views
-# come from HANDOFF_ODB_SOURCE=$(ECO_RESULTS)/6_final.odb
-# HANDOFF_GDS_SOURCE=$(ECO_GDS), and release 1.1's from
-# HANDOFF_ODB_SOURCE=$(FLOW_RESULTS)/6_final.odb HANDOFF_GDS_SOURCE=$(FINAL_GDS).
-HANDOFF_ODB_SOURCE = $(ECO2_RESULTS)/6_final.odb
-HANDOFF_GDS_SOURCE = $(ECO2_GDS)
+# They are taken as the flow left them, and never rebuilt from here.
+HANDOFF_ODB_SOURCE = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS_SOURCE = $(FINAL_GDS)
 
 # Sign-off's parasitics folder, with SS.spef, TT.spef and FF.spef
 # Left empty, the router extracts each corner. The kit's rules hold one
