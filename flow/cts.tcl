@@ -143,6 +143,24 @@ foreach name [lrange $trunk_nets 0 end-1] {
 set_dont_touch [get_cells core_clk_trunk_*]
 set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 
+# Take the reference capture registers off the tap
+# They get a branch of their own once the tree is built.
+set capture_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ref_(data|valid)_q} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne $tap_net} {
+      error "cts: [$inst getName] is not on the core_clk tap"
+    }
+    $pin disconnect
+    lappend capture_pins $pin
+  }
+}
+if {[llength $capture_pins] != 129} {
+  error "cts: [llength $capture_pins] reference capture registers, not 129"
+}
+puts "Clock trees: [llength $capture_pins] reference capture registers taken off the tap"
+
 # Build every tree from SLVT buffers, with 15 ps of the skew target left
 # With LVT buffers core_clk took about 390 ps at SS, over its 380 ps target.
 # The tree's few hundred buffers add under one point to the SLVT share.
@@ -194,8 +212,12 @@ proc late_arrival {pin} {
 estimate_parasitics -placement
 set counts [dict create]
 foreach inst [$block getInsts] {
+  # The capture registers, off the tree until their branch is built, have no clock net
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    dict incr counts [[$inst findITerm CLK] getNet]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict incr counts $net
+    }
   }
 }
 set leaves [dict create]
@@ -214,6 +236,120 @@ dict for {net leaf} $leaves {
 }
 set target [expr {$sum / $registers}]
 puts [format "Clock trees: mean late arrival at the leaf buffers %.1f ps" $target]
+
+# Give the reference capture registers a branch of their own
+# Left to the tree builder, they hung below a buffer whose net also drove
+# four SRAM clock buffers, and arrived about 11 ps (SS) and 18 ps (FF) after
+# the mean, for which hold repair padded their input paths. The branch is a
+# driver and one leaf buffer for each group of about 16 nearby registers,
+# hung from the tree net and driver size that clock them nearest the mean.
+proc centre_of {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    lassign [$item getAvgXY] found item_x item_y
+    set x [expr {$x + $item_x}]
+    set y [expr {$y + $item_y}]
+  }
+  return [list [expr {round($x / [llength $items])}] [expr {round($y / [llength $items])}]]
+}
+
+# Group the registers by strips of height, then by position along each strip
+set by_y [lsort -command {apply {{a b} {
+  expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $capture_pins]
+set strips 3
+set groups {}
+set per_strip [expr {int(ceil([llength $by_y] / double($strips)))}]
+for {set first 0} {$first < [llength $by_y]} {incr first $per_strip} {
+  set strip [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} [lrange $by_y $first [expr {$first + $per_strip - 1}]]]
+  set parts [expr {int(ceil([llength $strip] / 16.0))}]
+  set size [expr {int(ceil([llength $strip] / double($parts)))}]
+  for {set part 0} {$part < [llength $strip]} {incr part $size} {
+    lappend groups [lrange $strip $part [expr {$part + $size - 1}]]
+  }
+}
+
+# Place a leaf buffer at the middle of each group
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set branch_net [odb::dbNet_create $block capture_clock]
+$branch_net setSigType CLOCK
+set capture_leaves {}
+set index 0
+foreach group $groups {
+  set buffer [odb::dbInst_create $block $leaf_master "capture_clock_leaf_$index"]
+  $buffer setLocation {*}[centre_of $group]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $branch_net
+  set net [odb::dbNet_create $block "capture_clock_leaf_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $group {
+    $pin connect $net
+  }
+  lappend capture_leaves [list $buffer [llength $group]]
+  incr index
+}
+set branch [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] capture_clock_branch]
+$branch setLocation {*}[centre_of [lmap leaf $capture_leaves {[lindex $leaf 0] findITerm A}]]
+$branch setPlacementStatus PLACED
+[$branch findITerm Y] connect $branch_net
+
+# Read the registers' mean late arrival against the tree's
+proc capture_error {} {
+  upvar capture_leaves capture_leaves target target
+  estimate_parasitics -placement
+  set sum 0.0
+  set registers 0
+  foreach leaf $capture_leaves {
+    lassign $leaf buffer count
+    set sum [expr {$sum + $count * [late_arrival [$buffer getName]/Y]}]
+    incr registers $count
+  }
+  return [expr {$sum / $registers - $target}]
+}
+
+# Try the ungated tree's upper nets near the branch, then the driver sizes
+# on the three best
+lassign [[$branch findITerm A] getAvgXY] found branch_x branch_y
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && [$inst getName] ne [[driver $tap_net] getName]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[dict exists $leaves $net]} continue
+  lassign [clock_root $net] port gate inverted
+  if {$port ne "core_clk" || $gate ne "" || $inverted} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  if {abs($x - $branch_x) + abs($y - $branch_y) > 60 * $dbu && $net ne $tap_net} continue
+  lappend candidates $net
+}
+set tried {}
+foreach net $candidates {
+  [$branch findITerm A] connect $net
+  lappend tried [list $net [capture_error]]
+  [$branch findITerm A] disconnect
+}
+set tried [lsort -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : 1}}}} -index 1 $tried]
+set best ""
+foreach entry [lrange $tried 0 2] {
+  [$branch findITerm A] connect [lindex $entry 0]
+  foreach size {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+    $branch swapMaster [$db findMaster $size]
+    set error [capture_error]
+    if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+      set best [list [lindex $entry 0] $size $error]
+    }
+  }
+  [$branch findITerm A] disconnect
+}
+if {$best eq ""} {
+  error "cts: no tree net near the reference capture registers"
+}
+lassign $best capture_source size error
+[$branch findITerm A] connect $capture_source
+$branch swapMaster [$db findMaster $size]
+puts [format "Clock trees: %d reference capture registers on %d leaves, %s from %s, %+.1f ps from the mean (%d nets tried)" \
+  [llength $capture_pins] [llength $capture_leaves] $size [$capture_source getName] $error [llength $candidates]]
 set sram_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set index 0
 dict for {pin root} $sram_pins {
@@ -233,19 +369,23 @@ dict for {pin root} $sram_pins {
   $pin connect $net
 
   # Try the leaf and the levels above it and keep the closest
+  # The net that drives the reference capture branch is left out, so that
+  # no macro buffer loads it.
   set best ""
   set source [nearest_leaf $pin [dict filter $leaves script {net leaf} {expr {[lindex $leaf 1] eq $gate}}]]
   if {$source eq ""} {
     error "cts: no register leaf behind '$gate' for [$macro getName]"
   }
   for {set level 0} {$level <= 3} {incr level} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $source
-    estimate_parasitics -placement
-    set error [expr {[late_arrival [$macro getName]/clk] - $target}]
-    if {$best eq "" || abs($error) < abs($best)} {
-      set best $error
-      set best_source $source
+    if {$source ne $capture_source} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source
+      estimate_parasitics -placement
+      set error [expr {[late_arrival [$macro getName]/clk] - $target}]
+      if {$best eq "" || abs($error) < abs($best)} {
+        set best $error
+        set best_source $source
+      }
     }
     set upper [driver $source]
     if {[string match core_clk_trunk_* [$upper getName]] || ![regexp {^BUF} [[$upper getMaster] getName]]} break
@@ -277,6 +417,18 @@ source $::env(FECHT_SDC)
 estimate_parasitics -placement
 source $::env(FECHT_FLOW)clock_report.tcl
 source $::env(FECHT_FLOW)slack_report.tcl
+
+# Leave the reference input paths to the routed hold repair
+# Hold cells placed here and at global routing, on estimated wires, left
+# these paths 17.5 to 46.5 ps above the routed aim at FF and cost their setup
+# at SS. Their nets are kept from both repairs and freed again before the
+# routed one.
+source $::env(FECHT_FLOW)reference_inputs.tcl
+set reference_nets [reference_input_nets]
+foreach net $reference_nets {
+  $net setDoNotTouch 1
+}
+puts "Reference inputs: [llength $reference_nets] nets kept from repair until routing"
 
 # Repair setup, and hold at the fast corner
 repair_timing_helper

@@ -70,7 +70,7 @@ $(PLACED_LAYOUT): $(FLOW_RESULTS)/3_place.odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # Build the clock trees and repair timing against them
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/port_buffers.tcl flow/clock_report.tcl \
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/reference_inputs.tcl flow/port_buffers.tcl flow/clock_report.tcl \
 	flow/slack_report.tcl flow/vt_report.tcl tools/clock_tree_hook.tcl
 	$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
 
@@ -83,7 +83,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
 	$(FLOW_AFTER_SYNTH) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_hold.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_hold.tcl flow/reference_inputs.tcl
 	$(FLOW_AFTER_SYNTH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb

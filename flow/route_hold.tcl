@@ -28,6 +28,16 @@ set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
 time_routed_wires $spef
 report_worst_slack -min -digits 1
 
+# Free the reference input paths for this repair
+# The tree and global-route stages kept them, so that their hold is
+# repaired only on the routed wires.
+source $::env(FECHT_FLOW)reference_inputs.tcl
+set reference_nets [reference_input_nets]
+foreach net $reference_nets {
+  $net setDoNotTouch 0
+}
+puts "Reference inputs: [llength $reference_nets] nets freed for the routed repair"
+
 # Recover setup by threshold swaps
 # A swap keeps the cell's footprint and pins, so no wire changes. The spare
 # cells took about 3 ps of setup slack at SS from the placement that the

@@ -10,15 +10,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Cluster contents
 # Each entry is a kind, its master and its row in the cluster, whose three
-# rows of about 2.2 um keep every kind within 1.2 um of the cluster's
+# rows of about 2.2 um keep every kind within 1.3 um of the cluster's
 # middle. The logic gates are LVT, so that a fix is as fast as the logic
-# around it, and the flops are the RVT masters of the design's own
-# registers.
+# around it. Both flops are the design's RVT scan master, so that a fix can
+# put a new state bit into a chain by metal alone.
 set contents {
   sdff  SDFHx1_ASAP7_75t_R   0
   xor2  XOR2x1_ASAP7_75t_L   0
   low   TIELOx1_ASAP7_75t_L  0
-  dff   DFFHQNx1_ASAP7_75t_R 1
+  sdff  SDFHx1_ASAP7_75t_R   1
   xnor2 XNOR2x1_ASAP7_75t_L  1
   aoi21 AOI21x1_ASAP7_75t_L  1
   oai21 OAI21x1_ASAP7_75t_L  2
@@ -359,7 +359,7 @@ foreach cluster $clusters {
     if {$kind eq "low"} {
       [$inst findITerm L] connect $low_net
     }
-    if {$kind ni {dff sdff}} {
+    if {$kind ne "sdff"} {
       lappend kept $inst
     }
     incr created

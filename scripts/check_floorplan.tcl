@@ -293,7 +293,7 @@ foreach term [$block getBTerms] {
 result "supply pins" [expr {[dict keys $supply_layers] eq "M9"}] "supply pins on [dict keys $supply_layers]"
 
 # Scan flops in place of plain ones
-# The spare flops stay plain and out of the chains.
+# The spare flops stay out of the chains.
 set plain 0
 set scan 0
 set loose 0

@@ -18,7 +18,7 @@ PREFIX = "eco_spare_"
 FAMILIES = {
     "inv": "INVx", "buf": "BUFx", "nand2": "NAND2x", "nor2": "NOR2x",
     "and2": "AND2x", "or2": "OR2x", "xor2": "XOR2x", "xnor2": "XNOR2x",
-    "aoi21": "AOI21x", "oai21": "OAI21x", "dff": "DFFHQNx", "sdff": "SDFHx",
+    "aoi21": "AOI21x", "oai21": "OAI21x", "sdff": "SDFHx",
     "low": "TIELOx",
 }
 REGISTERS = ("DFF", "SDF")
