@@ -598,6 +598,32 @@ modes, and the minimum delay of every port is 0. Inputs are driven by a
 The scan ports keep the 40% budget in both modes, because the scan inputs
 reach the flops' ``SI`` pins in the ``func`` mode too.
 
+Reference inputs
+~~~~~~~~~~~~~~~~
+
+The 129 registers that capture ``ref_data`` and ``ref_valid`` stand 47 to
+120 um from their pins, and each input path needs about 55 ps of hold at FF
+before any wire: 29 ps of derate, because an input delay launches it and no
+clock path is shared, the 10 ps uncertainty, the register's hold time, and
+whatever the capture clock arrives after the mean arrival that the port
+delay is measured from. The flow keeps these paths apart in two ways.
+
+- The capture registers are clocked at the mean arrival by a branch of
+  their own (*Clock trees*), so that the late clock adds nothing to the hold
+  that they need.
+- Their nets, from the port to the register or the first logic gate, are
+  kept from the hold repairs of the tree and global-route stages and freed
+  for the repair on the routed design (``flow/reference_inputs.tcl``). Hold
+  cells placed on estimated wires overshoot, and every picosecond above the
+  10 ps aim at FF costs about 2.3 ps of setup at SS on these paths.
+
+In release 1.1's layout, where both were missing, the 543 hold cells on
+these paths left them 17.5 to 46.5 ps above the routed aim at FF and gave
+the block's worst setup, +16.5 ps at SS on ``ref_data[13]``
+(``runs/12_release_1_2.rst``). The estimate for release 2.0 was up to
++12 ps of setup from the routed repair and about +29 ps from the clock
+branch. The measured effect is in *Release 2.0 changes* below.
+
 Crossing bounds
 ~~~~~~~~~~~~~~~
 
@@ -904,6 +930,16 @@ the 60 ps target in reserve. With LVT buffers ``core_clk`` took about 390 ps at 
 over its 380 ps target. The flow then evens out the built trees by the
 timer, aiming at 30 ps of skew.
 
+The reference capture registers (``ref_data_q``, ``ref_valid_q``) are taken
+off the tap before the tree is built. Afterwards they are cut into groups of
+about 16 by position, three strips by height and each strip along its
+length, and every group gets a ``BUFx6f`` SLVT leaf buffer at its middle.
+One branch driver at the middle of the leaf buffers drives them. The flow
+tries the ungated tree's upper nets within 60 um of the driver, and on the
+three best every driver size from ``BUFx8`` to ``BUFx24``, and keeps the one
+that clocks the registers nearest the mean late arrival at the leaf buffers
+at SS. No SRAM clock buffer is hung on the net that drives the branch.
+
 The SRAM clock pins are taken off the clock before the tree is built,
 because the builder would give the macros a tree of their own, clocked well
 ahead of the registers around them. Afterwards each macro gets a
@@ -1019,8 +1055,9 @@ Test
 After the floorplan every plain flip-flop is replaced by its scan twin
 (``SDFH`` or ``SDFL``), whose scan enable is on ``scan_en``. Only the
 ``stage`` flip-flops of the reset synchronizers, which have an asynchronous
-clear, stay out of the chains. The ``retime`` flops behind them are plain
-flops and are scanned. In the ``shift`` mode ``scan_en`` is 1, every clock
+clear, and the spare flops, which are placed after the chains are stitched,
+stay out of the chains. The ``retime`` flops behind the synchronizers are
+plain flops and are scanned, and so is the APB bridge's ``held`` flop. In the ``shift`` mode ``scan_en`` is 1, every clock
 pin runs at 100 MHz, and every clock gate is open through its test enable.
 In the ``func`` mode ``scan_en`` is 0. ``scan_en`` enters at the north edge,
 and the placement's repair buffers it into a tree for its load of every scan
@@ -1090,18 +1127,17 @@ Every cluster holds the same thirteen cells, in three rows of about 2.2 um.
    * - ``aoi21``, ``oai21``
      - ``AOI21x1``, ``OAI21x1`` (LVT)
      - a two-way select or a priority term in one gate
-   * - ``dff``
-     - ``DFFHQNx1`` (RVT)
-     - a new state bit that needs no scan
-   * - ``sdff``
-     - ``SDFHx1`` (RVT), the flow's scan flop
-     - a new state bit that must join a scan chain
+   * - ``sdff`` (two)
+     - ``SDFHx1`` (RVT), the design's scan master
+     - a new state bit, in a scan chain or outside one
    * - ``low``
      - ``TIELOx1`` (LVT)
      - the cluster's tie, and a constant 0 for a fix
 
-The gates are LVT, so that a fix is as fast as the logic around it. The
-flops are the masters of the design's own registers. A cluster takes about
+The gates are LVT, so that a fix is as fast as the logic around it. Both
+flops are the master of the design's own registers. Until release 1.3 the
+second flop was a ``DFFHQNx1``, whose master holds markers of rule V1.S.4
+in the kit's deck, and which could not join a chain. A cluster takes about
 6.5 um of row, 1.8 um2.
 
 Reach
@@ -1153,9 +1189,9 @@ function's cells around them and the pattern stays as placed. Repair, the
 clock tree builder and the router treat them as placed cells.
 
 At the frozen outline the lattice gives 59 clusters, the edges and macros
-42 more, and the focus logic 28, that is 129 clusters of 1,677 cells, about
-1.4% of the block's standard cells and 0.4% of its core area (227.6 um2,
-``runs/11_release_1_1.rst``). The count follows from the reach: each
+42 more, and the focus logic 32 in release 2.0's layout, that is 133
+clusters of 1,729 cells, about 1.4% of the block's standard cells and 0.4%
+of its core area (``runs/14_release_2_0.rst``). The count follows from the reach: each
 lattice cluster serves about 1,000 um2 of rows, and the macros cut the rows
 into many short pieces.
 
@@ -1173,9 +1209,9 @@ floorplan check counts them apart.
 
 A fix clocks a spare flop by cutting its ``CLK`` from the tie and joining it
 to the nearest leaf net of the right clock, which gains one clock pin of
-load. A new ``sdff`` can join a chain by cutting the chain between two
-neighbouring flops of the same clock, and otherwise keeps ``SE`` and ``SI``
-tied and stays outside the chains, which the fix must then state.
+load. The flop joins a chain as *Metal-only fixes* describes, or keeps
+``SE`` and ``SI`` tied and stays outside the chains, which the fix must then
+state.
 
 ``make spare-report`` counts the spares of each kind and measures the worst
 distance from any standard cell and from any focus register to the nearest
@@ -1186,34 +1222,32 @@ Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
 A fix after tape-out starts from the released routed database, which make
-rebuilds from the release's unchanged RTL and scripts. The build compares
-the rebuilt final DEF with the digest in ``doc/release.rst`` and stops on
-any difference. The RTL change and any testbench change are patches in
-``eco/``, which make applies to a copy in the order of the fixes
-(``build/eco/source`` for release 1.2, ``build/eco2/source`` for 1.3), and the
-patched RTL is synthesized as the base was, for the equivalence proof. The
-fix itself is a script on the routed database that rewires spares: it moves
-pins from the ties to the function's nets, takes the wires off every net
-whose pins changed, and routes those nets again on M2 to M7. No cell is
-added, removed, resized or moved, so the base layers and the grid on M1,
-M8 and M9 stay as released.
+rebuilds from the release's unchanged RTL and scripts. ``make eco-start``
+compares the rebuilt final DEF with the digest of release 2.0 in
+``doc/release.rst`` and stops on any difference. The RTL change and any
+testbench change are patches, which ``make eco-source ECO_PATCHES=...``
+applies in order to a copy in ``build/eco/source``, whose design file then
+leads to the patched files; the patched RTL is synthesized as the base was,
+for the equivalence proof. The fix itself is a script on the routed
+database that rewires spares: it moves pins from the ties to the function's
+nets, takes the wires off every net whose pins changed, and routes those
+nets again on M2 to M7. No cell is added, removed, resized or moved, so the
+base layers and the grid on M1, M8 and M9 stay as released. ``make
+eco-masks ECO_GDS=...`` lists the masks that the fix changes and fails if
+any cell or placed instance differs.
 
 A spare flop that a fix uses is clocked from the leaf net of the clock tree
-that drives the registers it works with, and keeps its place. A
-``DFFHQNx1`` stays outside the scan chains. An ``sdff`` joins a chain only
-where a fix cuts the chain between two neighbouring flops of the same
-clock. Either way the fix states which it did.
-
-Once the spare flop kind is ``SDFHx1``, the design's scan master (planned
-for the next base-layer release), a fix joins its flop to a chain by metal
-alone. It takes a chain link between two flops of the flop's clock domain
-near it (flop A's ``QN`` net into flop B's ``SI``), moves B's ``SI`` to
-the spare's ``QN`` and the spare's ``SI`` to A's ``QN`` net, and ties the
-spare's ``SE`` to the ``scan_en`` net of A and B. The chain then is one
-flop longer and still inverts at every flop, so the test patterns and the
-chain's expected length change with the release and are handed over with
-it. A link with both flops in the same leaf net keeps the shift-mode hold
-as it was, and the link must not end on a synchronizer's first stage.
+that drives the registers it works with, and keeps its place. Both spare
+flops are ``SDFHx1``, the design's scan master, so a fix joins its flop to a
+chain by metal alone. It takes a chain link between two flops of the flop's
+clock domain near it (flop A's ``QN`` net into flop B's ``SI``), moves B's
+``SI`` to the spare's ``QN`` and the spare's ``SI`` to A's ``QN`` net, and
+ties the spare's ``SE`` to the ``scan_en`` net of A and B. The chain then is
+one flop longer and still inverts at every flop, so the test patterns and
+the chain's expected length change with the release and are handed over
+with it. A link with both flops in the same leaf net keeps the shift-mode
+hold as it was, and the link must not end on a synchronizer's first stage.
+A fix that leaves its flop outside the chains states so.
 
 Once spares are used, ``make spare-report`` counts them apart from the free
 ones, lists what each used spare drives, and measures the reach over the
@@ -1226,88 +1260,48 @@ report also gives the free spares' focus reach, which the next fix near the
 same logic must allow for. The hand-off spare list marks each spare used or
 free.
 
-The fix of release 1.2 (APB held transfer)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The fix adds the bridge's ``held`` register and its three terms
-(:doc:`units/50_apb`). It maps onto ten spares, all but one in the focus
-cluster ``f108`` beside the bridge's setup gate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Serves
-   * - ``eco_spare_f108_dff_1``
-     - ``held``, clocked from ``clknet_leaf_1_pclk``, the leaf net of the
-       bridge's registers; outside the scan chains
-   * - ``eco_spare_f108_inv_1``
-     - ``held`` from the flop's ``QN``
-   * - ``eco_spare_f108_buf_1``
-     - ``penable`` for the new terms, delayed for the hold of ``held``,
-       which read 5.4 ps at FF in sign-off's timing without it
-   * - ``eco_spare_f108_nand2_1``
-     - ``replay`` inverted, from ``held`` and ``penable``
-   * - ``eco_spare_f108_oai21_1``
-     - the next ``held``, ``pending`` or ``replay`` (one input left on the
-       tie)
-   * - ``eco_spare_f108_and2_1``
-     - ``setup`` gated by ``replay``, into the existing setup inverter
-   * - ``eco_spare_f108_aoi21_1``, ``eco_spare_f108_nor2_1``
-     - the answer to a replayed access, the setup term and the bridge's
-       reset (one input left on the tie)
-   * - ``eco_spare_f108_or2_1``, ``eco_spare_f103_or2_1``
-     - the answer into the ``pready`` and ``pslverr`` registers
-
-The fix touches 19 nets: ten new ones, the seven function nets that gain
-or lose a pin (``penable``'s buffer output, ``pending``, the bridge reset,
-the old setup term, the old ``pready`` and ``pslverr`` next states and the
-``pclk`` leaf net) and two cluster ties. The router may rip up a
-neighbouring net where a new wire needs its track, so the estimate of
-rerouted nets is 40, the touched nets and as many neighbours again. The
-sign-off configuration bounds ``nets_rerouted`` by it.
-``held`` is not in a chain, so a scan test cannot set or observe it; its
-stuck-at faults are tested only by the functional testbench.
-
-The fix of release 1.3 (CRC error on any lane)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The fix drops the term "all four lanes carry ``crc_done``" from the next
-state of the deskew's ``obs_crc_err`` register (:doc:`units/10_lane`,
-Reading and sample order). In release 1.2's netlist that register loads
-the AND of ``obs_crc_done``'s next state (the word's first cycle, the
-core reset and all four ``crc_done`` tags) and the OR of the four
-``crc_err`` tags. The fix feeds that AND with the word's first cycle and
-the core reset alone, built from ``obs_valid``'s next state (running, no
-fault, out of reset), the AND of ``running`` and ``position[0]`` low, and
-``position[1]`` low. No flop is added, so the clock trees and the scan
-chains stay as released. Three spares of the focus cluster ``f109``, 2 um
-from the AND, serve it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Serves
-   * - ``eco_spare_f109_nand2_1``
-     - ``obs_valid``'s next state and (``running`` and ``position[0]``
-       low), inverted
-   * - ``eco_spare_f109_inv_1``
-     - ``position[1]`` from its flop's ``QN``
-   * - ``eco_spare_f109_nor2_1``
-     - the word's first cycle out of reset, into the existing AND of
-       ``obs_crc_err``'s next state
-
-The fix touches 8 nets: three new ones, the four function nets that gain or
-lose a pin (``obs_valid``'s next state, the running term, ``position[1]``
-inverted and ``obs_crc_done``'s next state) and the cluster's tie. With as
-many neighbours again for the router, the estimate of rerouted nets is 16,
-and the sign-off configuration of the fix bounds ``nets_rerouted`` by it.
-The layout of the fix rerouted exactly the 8 touched nets
-(``runs/13_release_1_3.rst``).
+The two metal-only fixes made so far, releases 1.2 and 1.3, are recorded
+with the spares that they used in ``runs/12_release_1_2.rst`` and
+``runs/13_release_1_3.rst``. Release 2.0 holds both in its RTL and places
+the spares afresh, so all of them are free again.
 
 Layout results
 --------------
+
+Release 2.0 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is built again from the RTL, which holds the fixes of releases
+1.2 and 1.3, on release 1.1's outline, macro and pin placement and power
+grid. It changes the base layers where release 1.1's layout showed a
+finding that a metal-only fix could not clear. Each change and its
+estimate before the run are given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Estimated effect
+   * - Reference input hold repaired on the routed wires only
+       (*Reference inputs*)
+     - up to +12 ps of setup at SS on the ``ref_data`` paths
+   * - Reference capture registers on a branch of their own at the mean
+       arrival (*Tree*)
+     - about +29 ps of setup at SS on the ``ref_data`` paths; ``core_clk``
+       stays within 380 ps and 60 ps at SS and FF in both modes
+   * - Spare flops ``SDFHx1`` in place of ``DFFHQNx1`` (*Kinds*)
+     - the V1.S.4 markers inside the spare ``DFFHQNx1`` cells go; those in
+       the reset synchronizers' ``DFFASRHQNx1`` flops stay, because the kit
+       has no other flop with an asynchronous set and reset
+   * - The bridge's ``held`` flop, now in the RTL, scanned (*Test*)
+     - one more flop in chain 15, which still flushes
+   * - Spares placed afresh (*Placement*)
+     - 25 um over every spare and 15 um over the focus registers for every
+       kind, the deskew and the bridge included
+   * - Sign-off's equivalence judged against the whole synthesis of the RTL
+     - no incremental synthesis remains
+   * - DRC on four further draws of windows
+     - no marker of a rule that sign-off fails
 
 The README's target table gives the signed-off figures of the latest
 release, each with the run and the check that measured it, and
