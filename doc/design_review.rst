@@ -15,7 +15,9 @@ added. It worked the commonest cases through the RTL with the bridge's
 the rule for a capture's CRC results (interface, *CRC results of a
 capture*), which release 1.3 added. That review worked the commonest cases
 through the RTL by reading and in a unit simulation, and the cases in which
-rule and RTL agreed are in ``runs/13_release_1_3.rst``.
+rule and RTL agreed are in ``runs/13_release_1_3.rst``. Rows 44 to 52 come
+from a review of release 2.0's base-layer changes on its routed layout
+(c4040cb), timed with sign-off's parasitics of its record run.
 
 Releases 1.2 and 1.3 made both changes in metal on release 1.1's base
 layers. Since release 2.0 they are part of the RTL: the ``held`` mark in
@@ -574,3 +576,154 @@ run record that says so.
        Bench run ``apb_replay +master_holds``, sweeps marked "early reset"
        (row 19), in which a transfer whose setup phase falls in the reset
        is opened at R and answered at R + 3.
+   * - 44
+     - The reference capture branch is chosen to clock its registers at the
+       tree's mean late arrival at SS, and the tree stage reported +1.0 ps
+       (``BUFx8`` from ``clknet_4_9_0_core_clk_trunk_net_2``). On the
+       routed layout of c4040cb with sign-off's parasitics of its record
+       run, the 129 registers arrive at 295.9 to 333.8 ps (mean 300.5) at
+       SS, against 313.4 ps for the mean of the domain's register clock
+       pins and 314.3 ps at the port reference register, so the
+       branch is 12.9 ps early. At FF it is 5.7 ps early (203.7 against
+       209.4 ps). The choice compares leaf-buffer outputs on placement
+       estimates, which leave out the leaf wires and the routed RC.
+     - low
+     - None needed for release 2.0, because every path at the branch meets
+       its setup and hold with margin (rows 47 and 50). The early clock costs the port paths
+       setup and the launches into ``u_capture`` hold (row 47). The plan's
+       *Tree* and *Reference inputs* should give the measured offset, and a
+       later build can compare the register clock pins instead.
+     - ``scripts/ref_data_capture.tcl`` at SS and FF on that layout
+       (``ref_data`` registers late 295.9 to 313.4 ps at SS, 200.3 to
+       211.0 ps at FF). The comparison with the tree's mean was a query
+       that is not kept; no project check makes it, so it stays open.
+   * - 45
+     - ``ref_valid_q`` stands at (138.7, 149.9) um, 171 um from its pin,
+       while the 128 ``ref_data`` registers stand at x 10.5 to 26.9 um. The
+       split by strips puts it on ``capture_clock_leaf_2`` with 12
+       ``ref_data`` registers at x 13 to 17 um, whose buffer sits at the
+       group's centre (24.0, 200.1) and drives 165 um of leaf wire to it.
+       Its clock pin's slew at TT is 82.1 ps, over the kit's 60 ps, so
+       sign-off's ``clocks`` check fails in both modes. At SS it arrives at
+       333.8 ps, 21 ps after its leaf mates and 1.5 ps under the domain's
+       latest register, and it is the worst of the 194 port registers in
+       port skew (21.3 ps of the 33.9 ps allowed). At FF it is the latest
+       ``core_clk`` register (229.9 ps) and sets the domain's insertion and
+       skew. The other 12 registers of that leaf arrive about 14 ps after
+       those of the other eight leaves. The tree stage's report read
+       93.0 ps of estimated skew and 372.2 ps of insertion at SS (release
+       1.3's tree stage 45.6 and 331.0 ps), and its hold repair started
+       from -75.5 ps at ``ref_valid_q``'s ``SI``.
+     - high
+     - Open. ``ref_valid_q`` needs a leaf near it (its own, or the nearest
+       tree leaf), and the grouping should leave out registers far from
+       the rest. ``make clock-report`` reads no clock slew, because the
+       constraints set no clock-path limit, so only sign-off sees the miss.
+     - Sign-off's record run of c4040cb's layout: FAIL, ``clocks`` items
+       ``slew/func/TT`` and ``slew/shift/TT`` (82.051 ps at
+       ``ref_valid_q$_DFF_P_/CLK``, 1 of 24,687 pins). ``make
+       clock-report`` with sign-off's parasitics: ``core_clk`` 335.3 ps and
+       39.8 ps at SS, 229.9 ps and 31.4 ps at FF, in both modes (passes). A
+       placement-estimate query on the final layout put ``ref_valid_q``
+       22.7 ps after the next register; the cause of the rest of the tree
+       stage's 93 ps was not found.
+   * - 46
+     - With the branch's source net barred to SRAM clock buffers, the
+       buffers of ``u_ref0_sram`` and ``u_ref1_sram`` hang on
+       ``clknet_5_2__f_core_clk_trunk_net_2``, the branch's sibling below
+       the same net, at +14.2 and +17.6 ps from the mean in the tree stage
+       (release 1.3: -3.1 and 0.0 ps). Routed, they are the latest of the
+       15 macros at SS (319.7 and 318.9 ps, 6 ps after the register mean).
+     - none
+     - The rule of *Tree* holds as written, and the late macro clock
+       leaves hold at the macro pins met: 24.2 ps at FF (release 1.3:
+       27.0 ps) on ``wd_in[15]`` from ``u_capture.ref_late[15]``. Setup
+       into the macros at SS went from 69.3 to 95.8 ps.
+     - Sign-off's slack in the record run of c4040cb's layout (func and
+       shift, SS and FF), read from its tables.
+   * - 47
+     - Reference input hold is repaired only on the routed wires. The
+       routed repair started from -19.9 ps at ``ref_data_q[68]``, put 881
+       hold buffers on 127 endpoints and routed 1,600 nets again. Sign-off
+       reads 23.7 to 44.0 ps of hold at FF on the 129 paths (median 30.4),
+       so the 10 ps aim is overshot by 13.7 ps and more on sign-off's
+       extraction. The 128 ``ref_data`` paths carry 286 hold cells, 1 to 4
+       each (release 1.1: 543, 2 to 6).
+     - none
+     - The change holds. Setup at SS on these paths is now 92.4 ps
+       (``ref_valid``) and 101.7 to 140.2 ps (``ref_data``), against 16.5
+       to 137.1 ps in release 1.3. Nothing else lost its margin: the
+       block's worst hold at FF is 17.1 ps (release 1.3: 14.7 ps) and its
+       worst setup at SS 25.9 ps (16.5 ps). The launches from the early
+       branch (row 44) into ``u_capture.ref_late`` lost 10.5 ps of hold at
+       FF, to 24.3 ps.
+     - ``scripts/ref_data_capture.tcl`` at SS and FF, and sign-off's slack
+       in the record run of c4040cb's layout, against release 1.3's
+       release run.
+   * - 48
+     - *Reference inputs* says that each path needs about 55 ps of hold at
+       FF before any wire, which is release 1.1's 55.5 to 65.1 ps with
+       17.6 ps of late capture clock; release 2.0's paths need 29.4 to
+       46.6 ps. It refers to *Release 2.0 changes* for the measured
+       effect, but that table gives only estimates: the worst setup went
+       up by 75.9 ps, against 41 ps estimated. It says that the 129
+       registers stand 47 to 120 um from their pins, which holds for the
+       128 ``ref_data`` registers (46.9 to 120.2 um) and not for
+       ``ref_valid_q`` (171 um). *Placement* cites a run record of release
+       2.0 that does not exist yet. With two ``SDFHx1`` (1.35 um, against
+       1.08 um for ``DFFHQNx1``) a cluster takes 6.8 um of row and
+       1.84 um2, not 6.5 um and 1.8 um2.
+     - low
+     - The plan's figures are to be corrected with the measured ones.
+     - Read from the plan, the cell LEFs and the figures of rows 45 and 47.
+   * - 49
+     - The bridge's ``held`` flop must be scanned and the spare flops must
+       stay out of the chains.
+     - none
+     - ``u_apb.u_bridge.held`` is an ``SDFHx1`` with ``SE`` and ``SI`` on
+       the chain, and chain 15 holds 90 flops (release 1.1's layout: 89).
+       The chains are stitched at global placement, before the spares are
+       placed, and all 266 spare ``SDFHx1`` keep ``D``, ``SE``, ``SI`` and
+       ``CLK`` on their cluster's tie.
+     - ``make scan-flush`` on the final netlist of c4040cb: 16 chains
+       flush with no mismatch, and 266 scan flops, the spares, are on no
+       chain. ``make spare-report``: 3,857 spare pins on their ties, none
+       elsewhere.
+   * - 50
+     - Chain links into and out of the reference capture registers cross
+       from the tree to the branch, so their hold at FF in the ``shift``
+       mode depends on the branch's offset (row 44).
+     - none
+     - Met: the worst hold at a capture register's ``SI`` is 19.8 ps
+       inside the branch (``ref_data_q[118]`` into ``ref_data_q[58]``) and
+       22.9 ps from the tree (``u_capture.u_ref0_sram.rdata[28]`` into
+       ``ref_data_q[80]``), in both modes. Release 1.3 read 18.9 ps out
+       of these registers and 19.8 ps into them.
+     - Sign-off's slack at FF in the ``shift`` and ``func`` modes in the
+       record run of c4040cb's layout.
+   * - 51
+     - *Metal-only fixes* says that a link with both flops in the same leaf
+       net keeps the shift-mode hold as it was. The fix makes two new
+       links, A into the spare and the spare into B, and clocks the spare
+       from the leaf of the registers that it works with, which need not
+       be the leaf of A and B. Both links then cross leaves, and their
+       hold at FF in both modes is new. The rule also ties the spare's
+       ``SE`` to "the ``scan_en`` net of A and B", which can be two nets.
+     - medium
+     - Open. The plan should ask for a link whose flops share the spare's
+       own leaf, take ``SE`` from B's ``scan_en`` net, and have both new
+       links timed at FF in the ``shift`` mode before the fix is accepted.
+     - Open: no fix uses a spare flop on release 2.0 yet, and no project
+       check times a new link.
+   * - 52
+     - Spare reach on the new placement, with two ``SDFHx1`` a cluster, for
+       every kind and the focus logic, the deskew and the bridge included.
+     - none
+     - Met: 133 clusters of 1,729 spares, all spare flops
+       ``SDFHx1_ASAP7_75t_R``. The worst distance from a standard cell is
+       24.3 um (``oai21``) and from a focus register 11.6 um (``inv``).
+       Over ``u_deskew.*`` (87 registers) the worst is 11.6 um and over
+       ``u_apb.u_bridge.*`` (88 registers) 10.7 um, both to an ``inv``.
+     - ``make spare-report`` on the final layout of c4040cb (passes). The
+       deskew and bridge figures come from a query over the same DEF that
+       is not kept.
