@@ -147,7 +147,7 @@ set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 # They get a branch of their own once the tree is built.
 set capture_pins {}
 foreach inst [$block getInsts] {
-  if {[regexp {^ref_(data|valid)_q} [$inst getName]] && [[$inst getMaster] isSequential]} {
+  if {[string match {ref_data_q*} [$inst getName]] && [[$inst getMaster] isSequential]} {
     set pin [$inst findITerm CLK]
     if {[$pin getNet] ne $tap_net} {
       error "cts: [$inst getName] is not on the core_clk tap"
@@ -156,8 +156,8 @@ foreach inst [$block getInsts] {
     lappend capture_pins $pin
   }
 }
-if {[llength $capture_pins] != 129} {
-  error "cts: [llength $capture_pins] reference capture registers, not 129"
+if {[llength $capture_pins] != 128} {
+  error "cts: [llength $capture_pins] reference capture registers, not 128"
 }
 puts "Clock trees: [llength $capture_pins] reference capture registers taken off the tap"
 
@@ -238,7 +238,9 @@ set target [expr {$sum / $registers}]
 puts [format "Clock trees: mean late arrival at the leaf buffers %.1f ps" $target]
 
 # Give the reference capture registers a branch of their own
-# Left to the tree builder, they hung below a buffer whose net also drove
+# These are the ref_data registers, which placement puts in a column by
+# the pins. ref_valid's register lies among the logic that it feeds and
+# stays on the tree. Left to the tree builder, the ref_data registers hung below a buffer whose net also drove
 # four SRAM clock buffers, and arrived about 11 ps (SS) and 18 ps (FF) after
 # the mean, for which hold repair padded their input paths. The branch is a
 # driver and one leaf buffer for each group of about 16 nearby registers,
@@ -309,9 +311,31 @@ proc capture_error {} {
   return [expr {$sum / $registers - $target}]
 }
 
-# Try the ungated tree's upper nets near the branch, then the driver sizes
-# on the three best
-lassign [[$branch findITerm A] getAvgXY] found branch_x branch_y
+# Hang the leaf buffers on a tree net, through the branch driver or straight
+proc hang_capture {source size} {
+  upvar branch branch branch_net branch_net capture_leaves capture_leaves db db
+  foreach pin [list [$branch findITerm A] {*}[lmap leaf $capture_leaves {[lindex $leaf 0] findITerm A}]] {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+  }
+  if {$size eq "none"} {
+    foreach leaf $capture_leaves {
+      [[lindex $leaf 0] findITerm A] connect $source
+    }
+  } else {
+    $branch swapMaster [$db findMaster $size]
+    [$branch findITerm A] connect $source
+    foreach leaf $capture_leaves {
+      [[lindex $leaf 0] findITerm A] connect $branch_net
+    }
+  }
+}
+
+# Try every upper net of the ungated tree, each with every driver size and
+# with no driver
+# The nets within 120 um of the registers at the west edge all clocked
+# them 10 ps late or more, so the far nets nearer the tap are tried too.
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] && [$inst getName] ne [[driver $tap_net] getName]} continue
@@ -319,36 +343,28 @@ foreach inst [$block getInsts] {
   if {[dict exists $leaves $net]} continue
   lassign [clock_root $net] port gate inverted
   if {$port ne "core_clk" || $gate ne "" || $inverted} continue
-  lassign [[$inst findITerm Y] getAvgXY] found x y
-  if {abs($x - $branch_x) + abs($y - $branch_y) > 60 * $dbu && $net ne $tap_net} continue
   lappend candidates $net
 }
-set tried {}
-foreach net $candidates {
-  [$branch findITerm A] connect $net
-  lappend tried [list $net [capture_error]]
-  [$branch findITerm A] disconnect
-}
-set tried [lsort -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : 1}}}} -index 1 $tried]
 set best ""
-foreach entry [lrange $tried 0 2] {
-  [$branch findITerm A] connect [lindex $entry 0]
-  foreach size {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
-    $branch swapMaster [$db findMaster $size]
+foreach net $candidates {
+  foreach size {none BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+    hang_capture $net $size
     set error [capture_error]
     if {$best eq "" || abs($error) < abs([lindex $best 2])} {
-      set best [list [lindex $entry 0] $size $error]
+      set best [list $net $size $error]
     }
   }
-  [$branch findITerm A] disconnect
 }
 if {$best eq ""} {
   error "cts: no tree net near the reference capture registers"
 }
 lassign $best capture_source size error
-[$branch findITerm A] connect $capture_source
-$branch swapMaster [$db findMaster $size]
-puts [format "Clock trees: %d reference capture registers on %d leaves, %s from %s, %+.1f ps from the mean (%d nets tried)" \
+hang_capture $capture_source $size
+if {$size eq "none"} {
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $branch_net
+}
+puts [format "Clock trees: %d reference capture registers on %d leaves, driver %s, from %s, %+.1f ps from the mean (%d nets tried)" \
   [llength $capture_pins] [llength $capture_leaves] $size [$capture_source getName] $error [llength $candidates]]
 set sram_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set index 0
