@@ -432,12 +432,12 @@ run record that says so.
        the fault or its fix.
      - medium
      - Fixed: the cases of *CRC results of a capture* are rounds of the
-       listed run ``link_hold +crc_rounds`` (39 captures), after its own
-       checks.
-     - Bench run ``link_hold +crc_rounds``: every round passes on release
-       1.3's sources; on release 1.2's, ``crc_partial`` fails and so does
-       one check of the next round, which reads the previous round's link
-       error.
+       listed run ``link_hold +crc_rounds`` (44 captures on release 2.0's
+       bench), after its own checks.
+     - Bench run ``link_hold +crc_rounds``: every round passes on the RTL;
+       with release 1.2's deskew term (``make crc-bad``), ``crc_partial``
+       fails and so does one check of the next round, which reads the
+       previous round's link error.
    * - 33
      - The multiblock before the window whose result counts can lie before
        the run: the lanes that were aligned before the release report, in
@@ -557,7 +557,16 @@ run record that says so.
        in either order.
      - Bench run ``link_hold +crc_rounds``, rounds ``lane_reset_fault_first``
        and ``lane_reset_crc_first``, with the reset a quarter lane cycle
-       after an edge; the same-edge corner is not driven.
+       after an edge, and on release 2.0's bench
+       ``lane_reset_before_failed_write`` and ``lane_reset_at_failed_write``
+       (the synchronized reset at the edge that samples the failed word and
+       at the edge that writes it, both with the CRC bit clear) and
+       ``lane_reset_race_failed_write`` (the reset input in the time step of
+       the sampling edge, either bit accepted; the simulator set it). C + B
+       of exactly 61 and 62 is driven by ``crc_window_edge_61`` and
+       ``crc_window_edge_62``. The race round depends on the simulator's
+       order of events, and ``lane_reset_at_failed_write`` rests on the
+       zero-delay crossing of RTL simulation.
    * - 43
      - The APB unit's section said that a master leaving reset with
        ``presetn`` can start a transfer while the bridge "still waits two

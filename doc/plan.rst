@@ -601,16 +601,18 @@ reach the flops' ``SI`` pins in the ``func`` mode too.
 Reference inputs
 ~~~~~~~~~~~~~~~~
 
-The 129 registers that capture ``ref_data`` and ``ref_valid`` stand 47 to
-120 um from their pins, and each input path needs about 55 ps of hold at FF
-before any wire: 29 ps of derate, because an input delay launches it and no
-clock path is shared, the 10 ps uncertainty, the register's hold time, and
-whatever the capture clock arrives after the mean arrival that the port
-delay is measured from. The flow keeps these paths apart in two ways.
+The 128 registers that capture ``ref_data`` stand in a column by the west
+edge, 47 to 120 um from their pins, and each input path needs hold at FF
+before any wire for 29 ps of derate, because an input delay launches it and
+no clock path is shared, the 10 ps uncertainty, the register's hold time,
+and whatever the capture clock arrives after the mean arrival that the port
+delay is measured from. In release 1.1 that came to 55.5 to 65.1 ps, 17.6 ps
+of it for the late capture clock. ``ref_valid``'s register lies among the
+logic that it feeds. The flow keeps these paths apart in two ways.
 
-- The capture registers are clocked at the mean arrival by a branch of
-  their own (*Clock trees*), so that the late clock adds nothing to the hold
-  that they need.
+- The ``ref_data`` capture registers are clocked at the mean arrival by a
+  branch of their own (*Clock trees*), so that a late clock adds nothing to
+  the hold that they need.
 - Their nets, from the port to the register or the first logic gate, are
   kept from the hold repairs of the tree and global-route stages and freed
   for the repair on the routed design (``flow/reference_inputs.tcl``). Hold
@@ -930,15 +932,18 @@ the 60 ps target in reserve. With LVT buffers ``core_clk`` took about 390 ps at 
 over its 380 ps target. The flow then evens out the built trees by the
 timer, aiming at 30 ps of skew.
 
-The reference capture registers (``ref_data_q``, ``ref_valid_q``) are taken
-off the tap before the tree is built. Afterwards they are cut into groups of
-about 16 by position, three strips by height and each strip along its
-length, and every group gets a ``BUFx6f`` SLVT leaf buffer at its middle.
-One branch driver at the middle of the leaf buffers drives them. The flow
-tries the ungated tree's upper nets within 60 um of the driver, and on the
-three best every driver size from ``BUFx8`` to ``BUFx24``, and keeps the one
-that clocks the registers nearest the mean late arrival at the leaf buffers
-at SS. No SRAM clock buffer is hung on the net that drives the branch.
+The 128 ``ref_data`` capture registers (``ref_data_q``) are taken off the
+tap before the tree is built. Afterwards they are cut into groups of about
+16 by position, three strips by height and each strip along its length,
+and every group gets a ``BUFx6f`` SLVT leaf buffer at its middle. The flow
+hangs the leaf buffers on every upper net of the ungated tree in turn,
+through a branch driver of each size from ``BUFx8`` to ``BUFx24`` at the
+middle of the leaf buffers or with no driver, and keeps the choice that
+clocks the registers nearest the mean late arrival at the leaf buffers at
+SS on placement estimates. No SRAM clock buffer is hung on the net that
+drives the branch. ``ref_valid``'s register stays on the tree, because it
+lies 115 um from the column, where a leaf of the branch gave its clock pin
+82 ps of slew.
 
 The SRAM clock pins are taken off the clock before the tree is built,
 because the builder would give the macros a tree of their own, clocked well
@@ -1138,7 +1143,7 @@ The gates are LVT, so that a fix is as fast as the logic around it. Both
 flops are the master of the design's own registers. Until release 1.3 the
 second flop was a ``DFFHQNx1``, whose master holds markers of rule V1.S.4
 in the kit's deck, and which could not join a chain. A cluster takes about
-6.5 um of row, 1.8 um2.
+6.8 um of row, 1.84 um2.
 
 Reach
 ~~~~~
@@ -1240,14 +1245,15 @@ A spare flop that a fix uses is clocked from the leaf net of the clock tree
 that drives the registers it works with, and keeps its place. Both spare
 flops are ``SDFHx1``, the design's scan master, so a fix joins its flop to a
 chain by metal alone. It takes a chain link between two flops of the flop's
-clock domain near it (flop A's ``QN`` net into flop B's ``SI``), moves B's
-``SI`` to the spare's ``QN`` and the spare's ``SI`` to A's ``QN`` net, and
-ties the spare's ``SE`` to the ``scan_en`` net of A and B. The chain then is
-one flop longer and still inverts at every flop, so the test patterns and
-the chain's expected length change with the release and are handed over
-with it. A link with both flops in the same leaf net keeps the shift-mode
-hold as it was, and the link must not end on a synchronizer's first stage.
-A fix that leaves its flop outside the chains states so.
+clock domain whose clock pins share the spare's own leaf net (flop A's
+``QN`` net into flop B's ``SI``), moves B's ``SI`` to the spare's ``QN`` and
+the spare's ``SI`` to A's ``QN`` net, and ties the spare's ``SE`` to B's
+``scan_en`` net. The chain then is one flop longer and still inverts at
+every flop, so the test patterns and the chain's expected length change with
+the release and are handed over with it. The two new links are timed for
+hold at FF in both modes before the fix is accepted, and neither may end on
+a synchronizer's first stage. A fix that leaves its flop outside the chains
+states so.
 
 Once spares are used, ``make spare-report`` counts them apart from the free
 ones, lists what each used spare drives, and measures the reach over the

@@ -4,6 +4,18 @@ Releases
 Each release of ``fecht_dpd`` is a commit of the main branch. The
 repository holds no tags, so check a release out by its commit.
 
+To rebuild a release, clone the repository, check out the release's commit
+in a clean folder with the locked limits beside it, make ``build`` a link
+to an empty folder if you want, and run ``make release`` there. Each
+commit's own Makefile builds that release: release 2.0 and 1.1 from their
+RTL, release 1.2 by rebuilding release 1.1, checking its DEF digest and
+applying the first ECO, and release 1.3 by doing the same and applying the
+second ECO on release 1.2's database. Release 1.0 predates ``make
+release`` and is rebuilt with ``make signoff``. The ECO stages, patches and
+sign-off configurations of releases 1.2 and 1.3 exist only in their own
+commits; main keeps their limits in ``signoff/`` and their run records in
+``runs/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -22,6 +34,9 @@ repository holds no tags, so check a release out by its commit.
    * - 1.3
      - 8e286d1
      - ``runs/13_release_1_3.rst``
+   * - 2.0
+     - (this release run)
+     - ``runs/14_release_2_0.rst``
 
 Release 1.0
 -----------
@@ -328,3 +343,18 @@ What stays open
   The DRC deck ran on 120 of the die's 600 windows.
 - The models leave out the crossing bounds (exceptions with ``-to``), and
   do not cover the capture cycle of scan.
+
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer release, built again from the RTL, which holds
+the fixes of releases 1.2 and 1.3, on release 1.1's outline, macro and pin
+placement and power grid (``doc/plan.rst``, Release 2.0 changes).
+
+Release 2.0's final DEF (``build/flow/final/fecht_dpd.def``) has this
+SHA-256 digest, and the next metal-only change starts from a database whose
+DEF has it (``make eco-start``):
+
+.. code-block:: text
+
+   release 2.0 final DEF sha256 73c3c7294d43e91749523a9a04f7284cde7fb885951aa2db0bc1809ecac8f90a
