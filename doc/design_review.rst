@@ -605,7 +605,11 @@ run record that says so.
      - ``scripts/ref_data_capture.tcl`` at SS and FF on that layout
        (``ref_data`` registers late 295.9 to 313.4 ps at SS, 200.3 to
        211.0 ps at FF). The comparison with the tree's mean was a query
-       that is not kept; no project check makes it, so it stays open.
+       that is not kept; no project check makes it, so it stays open. On
+       256c181's final layout, where the branch hangs straight on a tree
+       leaf net, the registers' late arrival is 297.4 to 308.2 ps at SS and
+       215.4 to 225.1 ps at FF, against the script's mean core_clk arrival
+       of 292.6 and 196.0 ps (``runs/14_release_2_0.rst``).
    * - 45
      - ``ref_valid_q`` stands at (138.7, 149.9) um, 171 um from its pin,
        while the 128 ``ref_data`` registers stand at x 10.5 to 26.9 um. The
@@ -624,10 +628,10 @@ run record that says so.
        1.3's tree stage 45.6 and 331.0 ps), and its hold repair started
        from -75.5 ps at ``ref_valid_q``'s ``SI``.
      - high
-     - Open. ``ref_valid_q`` needs a leaf near it (its own, or the nearest
-       tree leaf), and the grouping should leave out registers far from
-       the rest. ``make clock-report`` reads no clock slew, because the
-       constraints set no clock-path limit, so only sign-off sees the miss.
+     - Fixed in 256c181: ``ref_valid_q`` stays on the tree and the branch
+       takes the 128 ``ref_data`` registers only. ``make clock-report``
+       reads no clock slew, because the constraints set no clock-path
+       limit, so only sign-off sees such a miss.
      - Sign-off's record run of c4040cb's layout: FAIL, ``clocks`` items
        ``slew/func/TT`` and ``slew/shift/TT`` (82.051 ps at
        ``ref_valid_q$_DFF_P_/CLK``, 1 of 24,687 pins). ``make
@@ -635,7 +639,8 @@ run record that says so.
        39.8 ps at SS, 229.9 ps and 31.4 ps at FF, in both modes (passes). A
        placement-estimate query on the final layout put ``ref_valid_q``
        22.7 ps after the next register; the cause of the rest of the tree
-       stage's 93 ps was not found.
+       stage's 93 ps was not found. Record run of 256c181's layout:
+       ``clocks`` 40 of 40 passed, worst clock-pin slew 34.5 ps.
    * - 46
      - With the branch's source net barred to SRAM clock buffers, the
        buffers of ``u_ref0_sram`` and ``u_ref1_sram`` hang on
@@ -668,7 +673,9 @@ run record that says so.
        FF, to 24.3 ps.
      - ``scripts/ref_data_capture.tcl`` at SS and FF, and sign-off's slack
        in the record run of c4040cb's layout, against release 1.3's
-       release run.
+       release run. On 256c181's final layout: ``ref_data`` setup at SS
+       +58.7 to +106.3 ps, hold at FF +23.0 to +39.8 ps, 445 hold cells;
+       the block's worst setup +26.7 ps and hold +17.4 ps.
    * - 48
      - *Reference inputs* says that each path needs about 55 ps of hold at
        FF before any wire, which is release 1.1's 55.5 to 65.1 ps with
@@ -683,7 +690,8 @@ run record that says so.
        1.08 um for ``DFFHQNx1``) a cluster takes 6.8 um of row and
        1.84 um2, not 6.5 um and 1.8 um2.
      - low
-     - The plan's figures are to be corrected with the measured ones.
+     - Fixed in the plan (*Reference inputs*, *Tree*, *Kinds*) and in
+       ``runs/14_release_2_0.rst``, which now exists.
      - Read from the plan, the cell LEFs and the figures of rows 45 and 47.
    * - 49
      - The bridge's ``held`` flop must be scanned and the spare flops must
@@ -719,9 +727,9 @@ run record that says so.
        hold at FF in both modes is new. The rule also ties the spare's
        ``SE`` to "the ``scan_en`` net of A and B", which can be two nets.
      - medium
-     - Open. The plan should ask for a link whose flops share the spare's
-       own leaf, take ``SE`` from B's ``scan_en`` net, and have both new
-       links timed at FF in the ``shift`` mode before the fix is accepted.
+     - The plan now asks for a link whose flops share the spare's own
+       leaf, takes ``SE`` from B's ``scan_en`` net, and has both new links
+       timed for hold at FF in both modes before the fix is accepted.
      - Open: no fix uses a spare flop on release 2.0 yet, and no project
        check times a new link.
    * - 52

@@ -35,7 +35,7 @@ commits; main keeps their limits in ``signoff/`` and their run records in
      - 8e286d1
      - ``runs/13_release_1_3.rst``
    * - 2.0
-     - (this release run)
+     - 7620809
      - ``runs/14_release_2_0.rst``
 
 Release 1.0
@@ -347,9 +347,16 @@ What stays open
 Release 2.0
 -----------
 
-Release 2.0 is a base-layer release, built again from the RTL, which holds
-the fixes of releases 1.2 and 1.3, on release 1.1's outline, macro and pin
-placement and power grid (``doc/plan.rst``, Release 2.0 changes).
+Release 2.0 is commit 7620809. It is a base-layer release, built again
+from the RTL, which holds the fixes of releases 1.2 and 1.3, on release
+1.1's outline, macro and pin placement and power grid (``doc/plan.rst``,
+Release 2.0 changes). ``make release`` in a clean checkout of that commit,
+with the locked limits beside it, built the block from the RTL to the GDS
+and gave SIGNOFF PASS for ``fecht_dpd`` under the release bars, with the
+lock judged and the record compared with ``runs/signoff.csv``, the
+die-area goal met, and every project check of ``make checks`` passed
+(``runs/14_release_2_0.rst``). Later commits change records and
+documents only.
 
 Release 2.0's final DEF (``build/flow/final/fecht_dpd.def``) has this
 SHA-256 digest, and the next metal-only change starts from a database whose
@@ -358,3 +365,64 @@ DEF has it (``make eco-start``):
 .. code-block:: text
 
    release 2.0 final DEF sha256 73c3c7294d43e91749523a9a04f7284cde7fb885951aa2db0bc1809ecac8f90a
+
+What it holds
+~~~~~~~~~~~~~
+
+- The RTL with the bridge's held mark and the deskew's any-lane CRC rule,
+  and the bench with release 1.3's rounds and five more CRC rounds (the
+  lane reset at the failed write, C + B of exactly 61 and 62), 44 captures
+  in ``link_hold +crc_rounds``.
+- The ``ref_data`` inputs kept from the early hold repairs and repaired on
+  the routed wires (``flow/reference_inputs.tcl``), and their 128 capture
+  registers on a clock branch of their own (``flow/cts.tcl``).
+- 133 clusters of 13 spare cells (1,729 cells, 244.3 um2), both flops of a
+  cluster ``SDFHx1``, all free, and the bridge's ``held`` flop in chain 15.
+- The support for the next metal-only fix, pointed at this release: ``make
+  eco-start`` and ``eco-start-bad``, ``make eco-source ECO_PATCHES=...``,
+  ``make eco-masks ECO_GDS=...`` and ``make spare-report``.
+
+Figures
+~~~~~~~
+
+The README's target table gives every figure with its source. The main
+ones: setup slack +26.7 ps at SS, hold slack +17.4 ps at FF, ``core_clk``
+skew 46.5 ps and insertion 341.4 ps at SS, static drop 1.43% at most, Gray
+buses at most 188.2 ps and 47.0 ps of spread, 145.3 mW, worst spare reach
+24.3 um (11.6 um at the focus registers), 27,858 core cycles an iteration
+and 30 core cycles from the lane pins to the capture. Timing and power
+rest on the SRAMs' typical-only views and are estimates.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Sign-off's ``rtl`` check rests 8 of 75,891 compare points
+  (``u_lane1.crc[0]``, ``crc[2]``, ``crc[11]``, ``u_lane2.crc[0]``,
+  ``crc[2]``, ``crc[11]``, ``u_lane3.crc[0]``, ``crc[11]``) on 64 random
+  runs of 20,000 cycles, not on a proof.
+- The block's worst setup gained 10.2 ps, under half of the 41 ps
+  estimated for the ``ref_data`` paths, because the multiplier stages of
+  the basis unit and the MAC lanes at +26.7 to +29 ps now bind; the
+  ``ref_data`` paths themselves gained 42.2 ps.
+- The capture branch is chosen on placement estimates; routed, its
+  registers' late arrival spreads over 10.8 ps at SS, and no project check
+  compares it with the domain's mean. The reference SRAMs' clock buffers
+  stand 16 to 22 ps after the mean in the tree stage's estimate, with hold
+  met at their pins.
+- DRC rule V1.S.4, which sign-off does not judge, marks the 13 reset
+  synchronizer flops (``DFFASRHQNx1``), two markers each; the kit has no
+  other flop with an asynchronous set and reset. Five draws of 120 windows
+  ran, and windows that none drew were not checked.
+- Bench: the race round at the failed write accepts either CRC bit, the
+  round at the writing edge rests on RTL simulation's zero-delay crossing,
+  and the fault-timing sweep (``doc/design_review.rst``, row 34) cannot
+  show which event closed a capture.
+- Mutant survivors 1 and 98 of the default draw and 8, 99 and 111 of the
+  draw with seed 73, and those of the earlier draws, with reasons in
+  ``tb/runs.txt`` that come from reading the RTL. Survivor 99 changes
+  ``coef_data`` while ``coef_valid`` is low, which the interface leaves
+  undefined.
+- A fix's chain join needs its two new links timed in shift mode, which no
+  project check does yet (``doc/design_review.rst``, row 51).
+- The models leave out the crossing bounds (exceptions with ``-to``), and
+  do not cover the capture cycle of scan.

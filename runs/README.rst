@@ -236,3 +236,31 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,780 cells
+   * - ``14_release_2_0``
+     - c4040cb
+     - whole sign-off of release 2.0's first layout, recorded; failed the
+       clock slew bar at ``ref_valid_q``
+     - +25.9
+     - 0
+     - +17.1
+     - 0 (detailed)
+     - 0 judged
+     - 19,844 cells
+   * - ``14_release_2_0``
+     - 256c181
+     - whole sign-off of release 2.0, recorded, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +17.4
+     - 0 (detailed)
+     - 0 judged
+     - 19,829 cells
+   * - ``14_release_2_0`` (release)
+     - 7620809
+     - release sign-off of release 2.0 from a clean checkout
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0 (detailed)
+     - 0 judged
+     - 19,829 cells
