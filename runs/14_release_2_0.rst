@@ -357,6 +357,28 @@ did not change; the draws with seeds 5, 17, 23 and 41 were not run again.
 Each new round was seen to fail on a scratch RTL with a fault (none
 committed).
 
+Hand-off
+--------
+
+``make handoff handoff-check-bad HANDOFF_SPEF_DIR=build/signoff/full/parasitics
+TOOL_THREADS=4`` on the layout of 256c181 with the record run's parasitics
+(9 min) wrote the views from release 2.0's routed database and GDS, each
+corner's timing view in a session of its own and without the clock ports'
+driving cell. ``handoff-check-pins`` passed (568 signal pins, VDD and VSS
+on M8 and M9) and ``handoff-check-model`` passed in both modes at SS, TT
+and FF: the ``func`` models within 0.33 ps (``coef_valid`` clock-to-output
+at SS) and the ``shift`` models within 0.57 ps (``scan_out[8]``). Every bad
+case failed: a turned pin, a missing M8 supply, the fast models at SS in
+each mode and a timed ``scan_en``. The spare list holds 1,729 spares, every
+one free.
+
+.. code-block:: text
+
+   handoff_check_pins: PASS 568 signal pins and 2 supplies (VDD, VSS) on M8 M9
+   handoff_check_model: PASS 10 figures at SS in func mode within 5 ps
+   handoff_check_model: PASS 13 figures at FF in shift mode within 5 ps
+   handoff-check-model-static-bad: PASS the timed scan_en failed, as it must
+
 What stays open
 ---------------
 
