@@ -357,6 +357,39 @@ did not change; the draws with seeds 5, 17, 23 and 41 were not run again.
 Each new round was seen to fail on a scratch RTL with a fault (none
 committed).
 
+Release run
+-----------
+
+``make release TOOL_THREADS=8 FLOW_THREADS=8`` from a clean checkout of
+7620809 with the locked limits beside it took 62 min. It built the block
+from the RTL; its final DEF has the digest of ``doc/release.rst``
+(73c3c729...), equal to the record run's, and its figures equal the
+record's.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  clocks       40 of 40 items passed, 2249 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fecht_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check of ``make checks`` passed in it: ``gray-report``,
+``clock-report``, ``design-figures`` (SLVT 3.63%), ``scan-flush`` (16
+chains), ``xprop``, ``reset-reach``, ``loop-slack`` (+35.6 ps) and
+``spare-report``. ``doc/gray_report.rst`` is that run's page.
+
+Continuous integration
+----------------------
+
+``env -u HOME bash .ci/run`` on a clean clone of a1db848 passed in
+1,206 s, beside the release run: it built release 2.0 from the RTL through
+its routed database (final DEF 73c3c729..., ``make eco-start`` passed) and
+ran sign-off's lock, design and bench checks on ``fecht_dpd``, coverage and
+mutants, the equivalence proof of the routed netlist, the early sign-off,
+the floorplan, reset, Gray and spare checks with their bad cases,
+``eco-start-bad``, ``crc-bad``, ``apb-order`` and ``apb-order-bad``.
+
 Hand-off
 --------
 

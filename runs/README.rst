@@ -258,9 +258,9 @@ SRAMs' typical-only views, so they are estimates.
    * - ``14_release_2_0`` (release)
      - 7620809
      - release sign-off of release 2.0 from a clean checkout
-     - RELEASE_WNS
+     - +26.7
      - 0
-     - RELEASE_HOLD
+     - +17.4
      - 0 (detailed)
      - 0 judged
      - 19,829 cells
