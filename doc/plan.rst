@@ -1280,34 +1280,51 @@ Release 2.0 changes
 Release 2.0 is built again from the RTL, which holds the fixes of releases
 1.2 and 1.3, on release 1.1's outline, macro and pin placement and power
 grid. It changes the base layers where release 1.1's layout showed a
-finding that a metal-only fix could not clear. Each change and its
-estimate before the run are given here.
+finding that a metal-only fix could not clear. Each change is given with
+its estimate, written before the run, and its measured effect on release
+2.0's layout against release 1.3's, from the sign-off parasitics of both
+release runs (``runs/14_release_2_0.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Estimated effect
+     - Measured effect
    * - Reference input hold repaired on the routed wires only
        (*Reference inputs*)
      - up to +12 ps of setup at SS on the ``ref_data`` paths
+     - with the branch below, worst ``ref_data`` setup at SS +16.5 to
+       +58.7 ps; 445 hold cells on these paths in place of 543
    * - Reference capture registers on a branch of their own at the mean
        arrival (*Tree*)
      - about +29 ps of setup at SS on the ``ref_data`` paths; ``core_clk``
        stays within 380 ps and 60 ps at SS and FF in both modes
+     - the registers' median late arrival 23 ps earlier at SS and 8 ps at
+       FF, with the domain's mean unchanged; ``core_clk`` 341.4 ps and
+       46.5 ps at SS, 225.6 ps and 28.3 ps at FF, in both modes. The
+       block's worst setup rose only from +16.5 to +26.7 ps, because the
+       multiplier stages now bind
    * - Spare flops ``SDFHx1`` in place of ``DFFHQNx1`` (*Kinds*)
      - the V1.S.4 markers inside the spare ``DFFHQNx1`` cells go; those in
        the reset synchronizers' ``DFFASRHQNx1`` flops stay, because the kit
        has no other flop with an asynchronous set and reset
+     - no ``DFFHQNx1`` on the die; every V1.S.4 marker of five draws lies
+       in a synchronizer flop (8 markers in 4 of the 13)
    * - The bridge's ``held`` flop, now in the RTL, scanned (*Test*)
      - one more flop in chain 15, which still flushes
+     - chain 15 holds 90 flops; 16 chains flush
    * - Spares placed afresh (*Placement*)
      - 25 um over every spare and 15 um over the focus registers for every
        kind, the deskew and the bridge included
+     - 24.3 um and 11.6 um, all 1,729 spares free
    * - Sign-off's equivalence judged against the whole synthesis of the RTL
      - no incremental synthesis remains
+     - the final netlist proved against it; the ``rtl`` check rests 8 of
+       75,891 compare points on random cycles
    * - DRC on four further draws of windows
      - no marker of a rule that sign-off fails
+     - none in any of the five draws
 
 The README's target table gives the signed-off figures of the latest
 release, each with the run and the check that measured it, and
