@@ -114,8 +114,10 @@ Targets
 -------
 
 Every figure of release 2.0 comes from the record run (sign-off and the
-project checks of ``make checks`` with sign-off's parasitics), release
-1.3's from its release run of 8e286d1 (``runs/13_release_1_3.rst``).
+project checks of ``make checks`` with sign-off's parasitics), and the
+release run gave the same, release 1.3's from its release run of 8e286d1
+(``runs/13_release_1_3.rst``). ``make clock-report`` read every clock alike
+in the ``func`` and ``shift`` modes at each corner, in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +146,17 @@ project checks of ``make checks`` with sign-off's parasitics), release
      - 229.5 / 32.6
      - 225.6 / 28.3
      - ``make clock-report``
-   * - Lane clocks, worst insertion / skew, SS (ps)
+   * - Lane clocks, worst insertion / skew, SS, both modes (ps)
      - 117.6 / 8.9
      - 142.1 / 7.5
      - ``make clock-report``
-   * - ``pclk`` insertion / skew, SS (ps)
-     - 60.8 / 1.8
-     - 75.2 / 1.8
+   * - Lane clocks, worst insertion / skew, FF (ps)
+     - 75.0 / 6.0
+     - 90.3 / 6.5
+     - ``make clock-report``
+   * - ``pclk`` insertion / skew, SS and FF (ps)
+     - 60.8 / 1.6 and 37.2 / 1.8
+     - 75.2 / 1.8 and 47.9 / 1.4
      - ``make clock-report``
    * - Gray buses, worst delay / spread, SS (ps)
      - 182.7 / 38.9
