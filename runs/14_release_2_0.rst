@@ -394,7 +394,10 @@ its routed database (final DEF 73c3c729..., ``make eco-start`` passed) and
 ran sign-off's lock, design and bench checks on ``fecht_dpd``, coverage and
 mutants, the equivalence proof of the routed netlist, the early sign-off,
 the floorplan, reset, Gray and spare checks with their bad cases,
-``eco-start-bad``, ``crc-bad``, ``apb-order`` and ``apb-order-bad``.
+``eco-start-bad``, ``crc-bad``, ``apb-order`` and ``apb-order-bad``. The
+same on a clean clone of d485f30, with the machine to itself, passed in
+1,071 s with the same final DEF; the commit that records it changes this
+record only.
 
 Hand-off
 --------
