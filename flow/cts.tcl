@@ -49,15 +49,28 @@ proc clock_root {net} {
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the registers around them, so they join the register tree later,
 # each under its own clock gate if it has one.
+# A macro behind a clock gate of its own comes off with its gate, which
+# drives nothing else.
 set sram_pins {}
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate ne "" && [llength [[$pin getNet] getITerms]] == 2} {
+      set pin [$gate findITerm CLK]
+      incr macro_gates
+    }
     dict set sram_pins $pin [clock_root [$pin getNet]]
     $pin disconnect
   }
 }
-puts "Clock trees: [dict size $sram_pins] SRAM clock pins taken off their clocks"
+puts "Clock trees: [dict size $sram_pins] SRAM clocks taken off their clocks, $macro_gates of them with their own gate"
 
 # Collect the core_clk register pins, behind the clock gates too
 set root_net [[$block findBTerm core_clk] getNet]
@@ -373,29 +386,53 @@ dict for {pin root} $sram_pins {
   if {$port ne "core_clk" || $inverted} {
     error "cts: [[$pin getInst] getName] is clocked from '$root', not from core_clk"
   }
-  set macro [$pin getInst]
+  # Find the macro and its pin, through its own gate if it has one
+  set macro_gate ""
+  set macro_pin $pin
+  if {![[[$pin getInst] getMaster] isBlock]} {
+    set macro_gate [$pin getInst]
+    set gated_net [[$macro_gate findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro_pin $iterm
+      }
+    }
+  }
+  set macro [$macro_pin getInst]
   set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
-  lassign [$pin getAvgXY] found x y
+  lassign [$macro_pin getAvgXY] found x y
   set side [expr {$x < ([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2 ? -1 : 1}]
   $buffer setLocation [expr {$x + $side * $dbu}] $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  $macro_pin disconnect
+  $macro_pin connect $net
+
+  # Put a macro's own gate beside its buffer, which the gate drives
+  # The gate is weak and the macro's clock pin takes 25 fF, so the buffer
+  # stays at the pin behind the gate.
+  set hang [$buffer findITerm A]
+  if {$macro_gate ne ""} {
+    $macro_gate setLocation [expr {$x + $side * 3 * $dbu}] $y
+    $macro_gate setPlacementStatus PLACED
+    $hang connect $gated_net
+    set hang $pin
+  }
 
   # Try the leaf and the levels above it and keep the closest
   # The net that drives the reference capture branch is left out, so that
   # no macro buffer loads it.
   set best ""
-  set source [nearest_leaf $pin [dict filter $leaves script {net leaf} {expr {[lindex $leaf 1] eq $gate}}]]
+  set source [nearest_leaf $macro_pin [dict filter $leaves script {net leaf} {expr {[lindex $leaf 1] eq $gate}}]]
   if {$source eq ""} {
     error "cts: no register leaf behind '$gate' for [$macro getName]"
   }
   for {set level 0} {$level <= 3} {incr level} {
     if {$source ne $capture_source} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $source
+      $hang disconnect
+      $hang connect $source
       estimate_parasitics -placement
       set error [expr {[late_arrival [$macro getName]/clk] - $target}]
       if {$best eq "" || abs($error) < abs($best)} {
@@ -413,8 +450,8 @@ dict for {pin root} $sram_pins {
     # behind it (186 ps of slew at the solve unit's gate).
     if {![regexp {^BUF} [[[driver $source] getMaster] getName]]} break
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best_source
+  $hang disconnect
+  $hang connect $best_source
   puts [format "Clock trees: %s clocked from %s, %+.1f ps from the mean" [$macro getName] [$best_source getName] $best]
   incr index
 }
