@@ -17,6 +17,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include tb/latency.mk
 include tb/apb_order.mk
+include scripts/power.mk
 
 # Regenerate the committed test vectors from the model
 vectors:
