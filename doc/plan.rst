@@ -945,12 +945,14 @@ drives the branch. ``ref_valid``'s register stays on the tree, because it
 lies 115 um from the column, where a leaf of the branch gave its clock pin
 82 ps of slew.
 
-The SRAM clock pins are taken off the clock before the tree is built,
-because the builder would give the macros a tree of their own, clocked well
-ahead of the registers around them. Afterwards each macro gets a
-``BUFx16f`` SLVT buffer beside its clock pin, driven from the nearest leaf
-net behind the same clock gate, or from one of the three levels above it,
-whichever clocks the macro nearest the mean arrival at the registers. The
+The SRAM clocks are taken off the clock before the tree is built, each
+with its own clock gate, because the builder would give the macros a tree
+of their own, clocked well ahead of the registers around them. Afterwards
+each macro gets a ``BUFx16f`` SLVT buffer beside its clock pin, driven by
+its gate, which is placed beside the buffer. The gate is hung on the
+nearest leaf net behind the same upper clock gate, or on one of the three
+levels above it, whichever clocks the macro nearest the mean arrival at the
+registers. The
 ``gram`` and ``factor`` macros are behind the solve unit's gate, and the
 others are on the ungated clock. The clock pins of the north row lie at the
 top edge of the macros, far from any leaf, where the wire costs about a
@@ -959,9 +961,11 @@ buffer level.
 Clock gates
 ~~~~~~~~~~~
 
-Every clock gate is the kit's ``ICGx1`` behind ``dpd_clock_gate``, driven
-directly by ``core_clk``, with ``scan_en`` on its test enable. The tree
-builder balances the gated branches against the rest.
+Every clock gate is the kit's ``ICGx1`` behind ``dpd_clock_gate``, with
+``scan_en`` on its test enable. The tree builder balances the gated
+branches against the rest. The present set's gate lies behind the solve
+unit's gate, and each SRAM wrapper's gates behind their unit's clock. The
+macro gates are hung by the flow as *Tree* describes.
 
 .. list-table::
    :header-rows: 1
@@ -986,6 +990,15 @@ builder balances the gated branches against the rest.
      - 1
    * - ``u_capture.u_gate``
      - while a capture window is open
+     - 1
+   * - ``u_macro_gate`` of each SRAM wrapper
+     - in a cycle in which the macro's ``ce`` is high
+     - 15
+   * - ``u_hold_gate`` of each SRAM wrapper
+     - in the cycle after a read, when the hold register loads
+     - 15
+   * - ``u_solve.u_present_gate``
+     - during reset, on an accepted register write and on a commit
      - 1
 
 Lane and APB clocks
@@ -1270,6 +1283,138 @@ The two metal-only fixes made so far, releases 1.2 and 1.3, are recorded
 with the spares that they used in ``runs/12_release_1_2.rst`` and
 ``runs/13_release_1_3.rst``. Release 2.0 holds both in its RTL and places
 the spares afresh, so all of them are free again.
+
+Power
+-----
+
+The block's power is judged on the testbench's workload test, two
+iterations back to back, with the activity of the routed netlist and the
+typical corner. Release 2.0 drew 145.3 mW there (record run of 256c181).
+Of that, 100.7 mW is in the 15 macros, and 40 mW of it is the fixed
+allowance of the specification (3 mW for each ``fakeram_256x128`` and 2 mW
+for each other macro). Nearly all of the rest is clock-pin energy, because
+each macro's timing view charges 1.345 pJ at every rising clock edge,
+whether ``ce`` is high or not. That is 3.97 mW a macro at 1474.56 MHz, while
+most macros are idle for most of an iteration. You can measure each
+macro's accesses over the workload test with ``make sram-duty``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Cycles with ``ce`` high
+     - Writes
+     - Reads
+   * - ``basis0`` to ``basis7``, each
+     - 50.15%
+     - 512
+     - 32,640
+   * - ``obs0``, ``obs1``, each
+     - 25.65%
+     - 1,008
+     - 15,952
+   * - ``ref0``, ``ref1``, each
+     - 4.58%
+     - 512
+     - 2,515
+   * - ``gram``
+     - 4.50%
+     - 672
+     - 2,304
+   * - ``factor``
+     - 4.31%
+     - 304
+     - 2,544
+   * - ``ucode``
+     - 0.05%
+     - 10
+     - 20
+
+The duty is taken over the 66,110 ``core_clk`` cycles of the test, from
+time zero to its end, which is the window of sign-off's activity count.
+``gram`` and ``factor`` are already behind the solve unit's gate, which
+passes 55,993 of those edges.
+
+Release 2.1 recovers power with the clock gates below, without changing the
+function, the ports, the outline or any other target. The estimates come
+from the duties above and from release 2.0's power per instance. The run
+record (``runs/15_release_2_1.rst``) gives the measured saving beside each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gate and enable
+     - Estimated saving
+   * - Macro clocks
+     - ``u_macro_gate`` in each SRAM wrapper, enabled by the wrapper's
+       ``ce`` in the same cycle, beside the macro's clock buffer
+     - 39.6 mW (the clock-pin energy of the idle cycles)
+   * - Read hold registers
+     - ``u_hold_gate`` in each SRAM wrapper, enabled by the wrapper's read
+       flag, which is set in the cycle after a read
+     - 1.8 mW (the registers' clock pins in the cycles without a load, and
+       their hold multiplexers, which go)
+   * - Present coefficient set
+     - ``u_solve.u_present_gate``, behind the solve unit's gate, enabled
+       during reset, on an accepted register write and on a commit
+     - 1.6 mW (1,152 registers that load in a few cycles of an iteration)
+
+The three changes together are estimated at about 43 mW, which leaves about
+102 mW against the release's target of 115 mW. Note that the macros'
+saving is figured with the kit's SRAM views. A memory whose view charges
+its clock only in enabled cycles would show much less.
+
+These were weighed and left out. The MAC array's 288 reference tap
+registers (0.51 mW) shift in most cycles of a pass. The 512 ``bc_terms``
+registers (1.08 mW) load in every cycle. Each lane's 544 elastic-buffer
+slot registers (0.25 mW a lane) are written in turn at the lane rate, so
+a gate would need one enable a slot and would add 17 gated branches to each
+lane clock for about 0.2 mW. The APB registers draw 0.56 mW in all.
+
+Macro gates
+~~~~~~~~~~~
+
+The macro sees a clock edge exactly in the cycles in which ``ce`` is high,
+so its reads and writes are those of an ungated macro. Because the gate's
+enable is the macro's own ``ce`` in the same cycle, no access can meet a
+shut gate. While the gate is shut the macro's output holds the last word
+read, and the hold register behind it holds its own copy, so nothing reads
+the macro's output outside the cycle after a read. ``scan_en`` opens every
+macro gate, which leaves the macros as in release 2.0 during shift and
+keeps them quiet, because ``ce`` is low then.
+
+The macro's clock runs from the tree through its gate and then a
+``BUFx16f`` beside the clock pin, because the gate is an ``ICGx1`` and the
+pin takes 25 fF. The gate and the buffer are placed by the macro's clock
+pin when the tree is built (*Tree*), and the gate is hung on the leaf or
+upper tree net that clocks the macro nearest the domain's mean. The gate
+and the buffer add their delays to the macro's branch, which the search can
+make up by hanging the gate higher.
+
+The enable's setup is judged at the gate's ``ENA`` pin, whose clock
+arrives a gate and a buffer earlier than the macro's, so each macro's
+``ce`` path loses that much against release 2.0. The run record gives the
+worst slack at these pins at SS.
+
+Register gates
+~~~~~~~~~~~~~~
+
+The hold register's gate is enabled by the read flag, a register in the
+wrapper's own clock, so its enable arrives early in the cycle. The present
+set's enable comes from the access and commit registers of the solve unit
+and the synchronized reset. The tree builder balances these gated branches
+against the rest of the tree, as it does the older gates.
+
+Scan and latency
+~~~~~~~~~~~~~~~~
+
+Every new gate has ``scan_en`` on its test enable, so in the ``shift`` mode
+each gated register shifts at every edge, and the chains hold the same flops
+as in release 2.0. In a capture cycle the gates follow their functional
+enables. No register, stage or cycle is added to any path, so the
+iteration's 27,858 cycles and the latency from ``release_pulse`` stay as
+they are.
 
 Layout results
 --------------
