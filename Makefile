@@ -18,6 +18,7 @@ include scripts/checks.mk
 include tb/latency.mk
 include tb/apb_order.mk
 include scripts/power.mk
+include scripts/power_checks.mk
 
 # Regenerate the committed test vectors from the model
 vectors:
