@@ -30,6 +30,7 @@ sram_gate_unit = ( mkdir -p $(SRAM_GATE_BUILD)/$(1) && \
 SRAM_GATE_HOLD_OPEN = $(SRAM_GATE_BUILD)/hold_open_source
 SRAM_GATE_MACRO_LATE = $(SRAM_GATE_BUILD)/macro_late_source
 SRAM_GATE_TEST_TIED = $(SRAM_GATE_BUILD)/test_tied_source
+SRAM_GATE_UCODE_TIED = $(SRAM_GATE_BUILD)/ucode_tied_source
 
 $(SRAM_GATE_HOLD_OPEN)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json tests/cases/sram_hold_gate_open.patch
 	@$(call eco_source,$(SRAM_GATE_HOLD_OPEN),tests/cases/sram_hold_gate_open.patch)
@@ -40,9 +41,14 @@ $(SRAM_GATE_MACRO_LATE)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json t
 $(SRAM_GATE_TEST_TIED)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json tests/cases/sram_gate_test_en_tied.patch
 	@$(call eco_source,$(SRAM_GATE_TEST_TIED),tests/cases/sram_gate_test_en_tied.patch)
 
-.PHONY: sram-gates sram-gate-idle sram-gate-idle-bad sram-gate-scan sram-gate-scan-bad sram-gate-design sram-gate-design-bad
+$(SRAM_GATE_UCODE_TIED)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json tests/cases/sram_ucode_test_en_tied.patch
+	@$(call eco_source,$(SRAM_GATE_UCODE_TIED),tests/cases/sram_ucode_test_en_tied.patch)
 
-sram-gates: sram-gate-idle sram-gate-idle-bad sram-gate-scan sram-gate-scan-bad sram-gate-design sram-gate-design-bad
+.PHONY: sram-gates sram-gate-idle sram-gate-idle-bad sram-gate-scan sram-gate-scan-bad sram-gate-design sram-gate-design-bad
+.PHONY: sram-gate-shift sram-gate-shift-bad
+
+sram-gates: sram-gate-idle sram-gate-idle-bad sram-gate-scan sram-gate-scan-bad sram-gate-shift sram-gate-shift-bad \
+	sram-gate-design sram-gate-design-bad
 
 # Random traffic, long spells with the gates shut and the first accesses after them
 sram-gate-idle:
@@ -87,6 +93,30 @@ sram-gate-scan-bad: $(SRAM_GATE_TEST_TIED)/design.json
 	grep -q "^sram_gate_tb: 256x64 done after .* 0 errors$$" $$log || \
 	  { echo "sram-gate-scan-bad: FAIL the tied test inputs did not fail where they are tied"; exit 1; }
 	@echo "sram-gate-scan-bad: PASS the tied test inputs failed, as they must"
+
+# scan_en of the whole design at the test_en of every wrapper, with the probe in each
+sram_gate_shift = ( mkdir -p $(SRAM_GATE_BUILD)/$(1) && \
+	printf '%s\n' $(abspath $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(MACRO_MODELS) $(SRAM_GATE_CELLS) \
+	  tests/power/sram_gate_probe.sv tests/power/sram_gate_scan_tb.sv) > $(SRAM_GATE_BUILD)/$(1)/files.f || exit 1; \
+	echo "$(1): RTL of $(2), scan_en raised after reset"; \
+	status=0; $(call simulate_four_state,$(SRAM_GATE_BUILD)/$(1)/files.f,sram_gate_scan_tb,$(SRAM_GATE_SEED),) \
+	  > $(SRAM_GATE_BUILD)/$(1)/run.log 2>&1 || status=$$?; \
+	$(SRAM_GATE_CHECK) shift $(SRAM_GATE_BUILD)/$(1)/run.log $$status )
+
+sram-gate-shift:
+	@$(call sram_gate_shift,sram-gate-shift,rtl) && echo "sram-gate-shift: PASS" || { echo "sram-gate-shift: FAIL"; exit 1; }
+
+# Show it failing with the microcode store's test_en tied low in the sequencer
+SRAM_GATE_SHIFT_BAD = $(SRAM_GATE_BUILD)/sram-gate-shift-bad
+sram-gate-shift-bad: $(SRAM_GATE_UCODE_TIED)/design.json
+	@mkdir -p $(SRAM_GATE_SHIFT_BAD)
+	@if $(call sram_gate_shift,sram-gate-shift-bad,$(SRAM_GATE_UCODE_TIED)/rtl) > $(SRAM_GATE_SHIFT_BAD)/judge.txt; then \
+	  echo "sram-gate-shift-bad: FAIL the tied microcode store passed"; exit 1; fi
+	@grep "^sram_gate_log: FAIL .*u_sequencer\.u_ucode saw test_en high in 0 cycles" $(SRAM_GATE_SHIFT_BAD)/judge.txt || \
+	  { cat $(SRAM_GATE_SHIFT_BAD)/judge.txt; echo "sram-gate-shift-bad: FAIL the tied microcode store was not found"; exit 1; }
+	@! grep "^sram_gate_log: FAIL .*\.u_" $(SRAM_GATE_SHIFT_BAD)/judge.txt | grep -v "\.u_sequencer\.u_ucode " || \
+	  { cat $(SRAM_GATE_SHIFT_BAD)/judge.txt; echo "sram-gate-shift-bad: FAIL other wrappers failed as well"; exit 1; }
+	@echo "sram-gate-shift-bad: PASS the tied microcode store failed, as it must"
 
 # The probe in every wrapper over the locked bench's runs. Commas stand for spaces in an entry.
 SRAM_GATE_TESTS ?= workload reset,+verilator+rand+reset+2,+seed=3 apb

@@ -8,8 +8,8 @@ proc fail {message} {
 
 lassign $argv mode log status
 set failures 0
-if {$mode ni {idle scan design} || $status eq ""} {
-    puts "sram_gate_log: FAIL usage: sram_gate_log.tcl idle|scan|design LOG STATUS"
+if {$mode ni {idle scan design shift} || $status eq ""} {
+    puts "sram_gate_log: FAIL usage: sram_gate_log.tcl idle|scan|design|shift LOG STATUS"
     exit 1
 }
 if {[catch {open $log r} channel]} {
@@ -25,9 +25,12 @@ if {$status != 0} {
 }
 if {$mode eq "design"} {
     set verdict "BENCH PASS"
-    set probes_expected 15
 } else {
     set verdict "SRAM_GATE PASS"
+}
+if {$mode in {design shift}} {
+    set probes_expected 15
+} else {
     set probes_expected 3
 }
 if {[llength [lsearch -all -exact $lines $verdict]] != 1} {
@@ -40,8 +43,9 @@ foreach line $lines {
 }
 
 # Probe totals, one line a wrapper instance
-set probe_pattern {^(\S+)\.u_gate_probe: (\d+) cycles, (\d+) judged, (\d+) unknown, (\d+) accesses, (\d+) reads, (\d+) shut, (\d+) macro edges, (\d+) hold edges, (\d+) errors$}
+set probe_pattern {^(\S+)\.u_gate_probe: (\d+) cycles, (\d+) judged, (\d+) unknown, (\d+) accesses, (\d+) reads, (\d+) shut, (\d+) macro edges, (\d+) hold edges, (\d+) with test_en, (\d+) errors$}
 set probes 0
+set tested_counts {}
 foreach key {accesses reads shut macro hold} {
     set total($key) 0
 }
@@ -49,7 +53,7 @@ foreach line $lines {
     if {![string match "*u_gate_probe*" $line] || [regexp {^\s+Time: \d+\s+Scope: } $line]} {
         continue
     }
-    if {![regexp $probe_pattern $line -> scope cycles judged unknown accesses reads shut macro hold errors]} {
+    if {![regexp $probe_pattern $line -> scope cycles judged unknown accesses reads shut macro hold tested errors]} {
         if {![string match "*: FAIL *" $line]} {
             fail "unparsed probe line: $line"
         }
@@ -57,16 +61,21 @@ foreach line $lines {
     }
     incr probes
     puts "sram_gate_log: [regsub {^[^.]+\.(dut\.)?} $scope {}] $cycles cycles,\
-          $accesses accesses, $reads reads, $shut shut, $macro macro edges, $hold hold edges, $unknown unknown, $errors errors"
+          $accesses accesses, $reads reads, $shut shut, $macro macro edges, $hold hold edges,\
+          $tested with test_en, $unknown unknown, $errors errors"
     if {$cycles == 0 || $judged == 0} {
         fail "$scope judged no cycle"
     }
     if {$errors != 0} {
         fail "$scope has $errors errors"
     }
-    if {$mode ne "design" && ($accesses == 0 || $shut == 0)} {
+    if {$mode in {idle scan} && ($accesses == 0 || $shut == 0)} {
         fail "$scope has $accesses accesses and $shut shut cycles"
     }
+    if {$mode in {scan shift} && $tested == 0} {
+        fail "$scope saw test_en high in no cycle"
+    }
+    lappend tested_counts [list $scope $tested]
     foreach key {accesses reads shut macro hold} {
         incr total($key) [set $key]
     }
@@ -74,15 +83,35 @@ foreach line $lines {
 if {$probes != $probes_expected} {
     fail "$probes probe lines, not $probes_expected"
 }
-foreach key {accesses reads shut macro hold} {
+set counted {shut macro hold}
+if {$mode ne "shift"} {
+    lappend counted accesses reads
+}
+foreach key $counted {
     if {$total($key) == 0} {
         fail "no $key counted by any probe"
     }
 }
 
+# Every wrapper sees scan_en at its test_en in every core cycle that it is high
+if {$mode eq "shift"} {
+    set shift_lines [lsearch -all -regexp -inline $lines {^sram_gate_scan_tb: scan_en high at [0-9]+ core edges$}]
+    if {[llength $shift_lines] != 1 || ![regexp {at (\d+) core edges} [lindex $shift_lines 0] -> shift_edges] || $shift_edges == 0} {
+        fail "no count of the core edges with scan_en high"
+    } else {
+        puts "sram_gate_log: scan_en high at $shift_edges core edges"
+        foreach pair $tested_counts {
+            lassign $pair scope tested
+            if {$tested != $shift_edges} {
+                fail "$scope saw test_en high in $tested cycles, not $shift_edges"
+            }
+        }
+    }
+}
+
 # Testbench summaries of each wrapper
 set wrappers {256x64 256x128 128x64}
-if {$mode ne "design"} {
+if {$mode in {idle scan}} {
     foreach wrapper $wrappers {
         set done [lsearch -all -regexp -inline $lines "^sram_gate_tb: $wrapper done after \[0-9\]+ cycles, 0 mismatches with the reference, 0 errors\$"]
         if {[llength $done] != 1} {

@@ -23,6 +23,7 @@ module sram_gate_probe #(
   longint accesses = 0;
   longint reads = 0;
   longint shut = 0;
+  longint test_cycles = 0;
   longint macro_edges = 0;
   longint hold_edges = 0;
   longint missed_macro = 0;
@@ -104,6 +105,8 @@ module sram_gate_probe #(
         end
         if (macro_pulses == 0)
           shut++;
+        if (edge_test)
+          test_cycles++;
         if ((edge_ce || edge_test) && macro_pulses != 1) begin
           missed_macro++;
           if (missed_macro <= SHOWN)
@@ -152,8 +155,8 @@ module sram_gate_probe #(
   final begin
     longint errors;
     errors = missed_macro + extra_macro + missed_hold + extra_hold + stray_changes + wrong_loads + late_unknown;
-    $display("%m: %0d cycles, %0d judged, %0d unknown, %0d accesses, %0d reads, %0d shut, %0d macro edges, %0d hold edges, %0d errors",
-             cycles, judged, unknown, accesses, reads, shut, macro_edges, hold_edges, errors);
+    $display("%m: %0d cycles, %0d judged, %0d unknown, %0d accesses, %0d reads, %0d shut, %0d macro edges, %0d hold edges, %0d with test_en, %0d errors",
+             cycles, judged, unknown, accesses, reads, shut, macro_edges, hold_edges, test_cycles, errors);
     if (errors > 0)
       $error("%m: FAIL %0d missed and %0d extra macro edges, %0d missed and %0d extra hold edges, %0d stray changes, %0d wrong loads, %0d late unknown",
              missed_macro, extra_macro, missed_hold, extra_hold, stray_changes, wrong_loads, late_unknown);
