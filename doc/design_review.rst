@@ -17,7 +17,12 @@ capture*), which release 1.3 added. That review worked the commonest cases
 through the RTL by reading and in a unit simulation, and the cases in which
 rule and RTL agreed are in ``runs/13_release_1_3.rst``. Rows 44 to 52 come
 from a review of release 2.0's base-layer changes on its routed layout
-(c4040cb), timed with sign-off's parasitics of its record run.
+(c4040cb), timed with sign-off's parasitics of its record run. Rows 53 to
+62 come from a review of release 2.1's power changes, which read the RTL of
+deee228, the tree stage of 622fbb5 and the plan of 863113b, and ran a
+lockstep simulation of the three SRAM wrappers against release 2.0's, the
+locked bench's twelve runs and ``make xprop`` in four-state simulation, and
+the scan flush of the 2.1 layout's netlist.
 
 Releases 1.2 and 1.3 made both changes in metal on release 1.1's base
 layers. Since release 2.0 they are part of the RTL: the ``held`` mark in
@@ -744,3 +749,172 @@ run record that says so.
      - ``make spare-report`` on the final layout of c4040cb (passes). The
        deskew and bridge figures come from a query over the same DEF that
        is not kept.
+   * - 53
+     - A macro whose gate has been shut for a long spell is read or written
+       in the first cycle after it, and its hold register must give the
+       read word in the next cycle and keep it, unclocked, until the next
+       read.
+     - none
+     - None needed. The gate's enable is ``ce`` of the same cycle, which
+       the ``ICGx1`` latches in the low phase before the edge, so the first
+       edge after a spell is the access itself. The read flag opens the hold
+       gate at the next edge, where release 2.0 loaded the register through
+       its multiplexer.
+     - A lockstep simulation, not kept: each of the three wrappers beside
+       release 2.0's wrapper on the same random traffic (400 rounds, idle
+       spells of 0 to 20,000 cycles, back-to-back reads and writes), seeds
+       1 and 2. Both ``rdata`` equalled a copy of the array in every cycle
+       after a read (63,052 to 80,589 cycles a wrapper), and no macro edge
+       came without ``ce`` while ``test_en`` was low. With the 256x64 hold
+       gate tied open it failed in 47,986 cycles. ``make sram-gate-idle``
+       is planned, not yet run.
+   * - 54
+     - The macro models leave ``rd_out`` unknown after a cycle without
+       ``ce_in``, so that a stale read shows in four-state simulation.
+       Behind its gate a macro sees no such cycle outside shift, so a hold
+       register loaded in the wrong cycle after an idle spell would still
+       pass. The plan also said that the output holds the last word read.
+       After a write it holds the word that the write replaced, in the
+       model and in the kit's view, whose ``rd_out`` arc runs at every edge.
+     - low
+     - The plan (*Macro gates*) now says that the output holds the word of
+       the last access. The RTL is unchanged, because only the hold register
+       reads the macro output, and its clock runs only in the cycle after a
+       read.
+     - Open: ``make sram-gate-design``, whose probe checks that ``rdata``
+       changes only in the cycle after a read in all 15 wrappers over the
+       ``workload``, ``reset`` and ``apb`` runs, is planned, not yet run.
+   * - 55
+     - A core reset, or an APB access to the microcode store, while the
+       store's gate is shut. A coefficient write or a core reset while the
+       present set's gate is shut. Unknown ``ce`` before the reset.
+     - none
+     - None needed. ``uc_req`` is a one-cycle pulse that the core reset
+       clears, and the gate's enable is ``uc_ce`` itself, so a store access
+       opens the gate in its own cycle and the store sees no edge during the
+       reset, as release 2.0 wrote nothing then. A read's word stays in the
+       hold register until the register block takes it two edges later. The
+       present gate and the solve unit's gate both carry ``!rst_n`` in their
+       enables, so the set clears at the same edges as before, and a write
+       opens the gate with the same term that selects it. An unknown ``ce``
+       reaches a macro as unknown clock edges, which leave the array as it
+       is and spoil only ``rd_out``, as in release 2.0.
+     - The locked bench's twelve runs in four-state simulation on the RTL
+       of deee228 (unchanged since), among them ``reset``, ``apb`` and
+       ``apb_replay +master_holds``: all pass, with 27,858 cycles an
+       iteration and 30 core cycles of latency. ``make xprop`` passes on the
+       same RTL.
+   * - 56
+     - The plan said that the macros stay quiet during shift because ``ce``
+       is low then. Nothing holds ``ce`` low with ``scan_en``, so in shift
+       ``ce``, ``we`` and the address follow the shifting flops, the open
+       gate passes every edge, and every macro is read and written at
+       random, the microcode store too, as in release 2.0.
+     - low
+     - The plan (*Macro gates*) now says so, and that the microcode must be
+       loaded again after a scan test. Keeping the macros quiet would need
+       ``ce`` gated by ``scan_en`` in the RTL, which is unchanged. In a
+       capture cycle the gates follow ``ce`` and the read flag, which come
+       from scan flops.
+     - The lockstep simulation of row 53 with ``test_en`` high for 80
+       cycles of random accesses: the macro and hold gates passed every
+       edge, and afterwards both wrappers read back every word as written.
+       ``make sram-gate-scan`` is planned, not yet run.
+   * - 57
+     - The plan said that the chains hold the same flops as in release 2.0.
+       Each wrapper now keeps one read flag where release 2.0 kept two or
+       four copies, so 35 flops leave the ``core_clk`` chains (15
+       ``read_pending`` flops in the 2.1 layout, 50 in release 2.0's final
+       netlist).
+     - low
+     - Fixed in the plan (*Scan and latency*). The gate latches are no scan
+       cells, and every gate has ``scan_en`` on its test enable, so the
+       gated registers shift at every edge.
+     - The scan flush of ``make scan-flush`` on the final netlist of the
+       2.1 layout (RTL of deee228, tree stage of 622fbb5): 16 chains flush,
+       21,561 flops on chains 0 to 10, 747 on each lane chain, 90 on chain
+       15, and 260 spare scan flops on no chain.
+   * - 58
+     - The enable of a macro gate is timed at ``ENA``, whose clock arrives a
+       gate and a ``BUFx16f`` before the macro's, with the gate's own setup
+       in place of the macro's 50 ps at ``ce_in``. In the 2.1 layout each
+       gate stands by its macro's clock pin, and ``ce`` reaches ``ENA`` and
+       ``ce_in`` on one net. Where hold cells pad it at FF
+       (``u_obs1_sram``), they sit on the ``ce_in`` side only.
+     - low
+     - None needed in the RTL. The flow's routed timing of the 2.1 layout
+       reads a worst setup slack of +20.2 ps over all endpoints, so every
+       ``ENA`` path meets on the flow's extraction. The worst setup into the
+       macros was 95.8 ps on release 2.0's layout of c4040cb (row 46).
+     - Open: sign-off's setup slack at SS at the 15 ``u_macro_gate``
+       ``ENA`` pins, beside that at the macros' ``ce_in`` pins, on the 2.1
+       layout.
+   * - 59
+     - The present set's enable also takes the sequencer's ``busy``
+       register (a write needs ``!iter_busy``), which the plan did not name.
+       It is timed at the present gate's ``ENA``, whose clock leads the
+       1,152 registers by the subtree below the gate, and ``busy`` comes from
+       another unit.
+     - low
+     - Fixed in the plan (*Register gates*). The RTL is unchanged. On the
+       flow's extraction this path meets with the rest (worst +20.2 ps).
+     - Open: sign-off's setup slack at SS at ``u_solve.u_present_gate``'s
+       ``ENA`` on the 2.1 layout.
+   * - 60
+     - The plan said that the search makes up the gate's and the buffer's
+       delay by hanging the gate higher. The tree stage of the 2.1 layout
+       put the macros -12.0 to +30.0 ps from the mean, with the north row
+       late: ``u_ref0_sram`` +30.0, ``u_ref1_sram`` +29.0,
+       ``u_basis_sram5`` +29.9, and ``u_basis_sram4``, ``u_basis_sram6``
+       and ``u_basis_sram7`` +16.5 to +17.2 ps. In release 2.0's release
+       run the same six stood at +0.3 to +21.8 ps. A late
+       macro clock costs hold at its inputs, where the kit's view asks
+       50 ps, and setup from the macro into its hold register.
+     - low
+     - The plan (*Macro gates*) now says that the search moves a whole
+       tree level at a time, so a macro can stay well after the mean. A
+       finer choice, for example of the macro buffer's size, would change
+       the flow, which this review leaves as it is.
+     - Open: the routed late arrival at each macro clock pin against the
+       register mean at SS and FF, and the worst hold at FF at the macros'
+       inputs, with sign-off's parasitics of the 2.1 layout. The tree-stage
+       figures come from its log.
+   * - 61
+     - The hold and present gates add 16 gated branches to ``core_clk``.
+       The reference capture branch is chosen (+0.0 ps) before the macro
+       gates are hung, and the gates of ``u_ref0_sram``, ``u_ref1_sram``
+       and ``u_basis_sram4`` then hang on ``clknet_leaf_12_core_clk_trunk_net_2``, which drives
+       the branch's source buffer. Their load moves the branch after the
+       choice, while *Tree* bars only the branch's own source net.
+     - low
+     - None yet. The flow's routed report of the 2.1 layout reads
+       ``core_clk`` at 325.5 ps and 55.1 ps of skew at SS, 211.9 and
+       32.4 ps at FF. The same report read 322.8 and 60.0 ps at SS in
+       release 2.0's release run, whose ``make clock-report`` with
+       sign-off's parasitics gave 341.4 and 46.5 ps, so the new branches
+       do not widen the skew on this measure.
+     - Open: ``make clock-report`` (the domain and each gated branch) and
+       ``scripts/ref_data_capture.tcl`` at SS and FF with sign-off's
+       parasitics of the 2.1 layout.
+   * - 62
+     - The estimates of *Power*, recomputed. The kit's macro views charge
+       1.345 pJ at every rising and every falling clock edge (2.69 pJ a
+       cycle, 3.97 mW), not at the rising edge alone. The duties give
+       39.6 mW of idle macro clock energy. Release 2.0's power table gives
+       2.85 mW for the 1,572 hold registers and 1.69 mW for the 1,152
+       present registers, which, weighted by the cycles without a load,
+       give about 1.8 and 1.6 mW. The duty window (66,110 cycles) is
+       30 cycles shorter than sign-off's. The 31 new gates (about 1.5 uW
+       each) and the 15 macro clock buffers now behind the gates (about
+       34 uW each) are left out, which understates the saving by about
+       0.3 mW. The 17 gated branches a lane given for an elastic buffer of
+       eight slots with one enable a slot do not follow. The plan cites
+       ``runs/15_release_2_1.rst`` for the measured savings and the
+       ``ENA`` slack, and that record does not exist yet.
+     - low
+     - The clock energy and the window are fixed in the plan (*Power*).
+       The total of about 43 mW stands. The 17 branches are left to the
+       plan's author, and the run record must exist before the release.
+     - Sign-off's power check of release 2.0's record run (145.3 mW, its
+       per-instance table), read. Open: the power of the 2.1 layout, which
+       no sign-off run has measured yet.

@@ -1293,10 +1293,11 @@ typical corner. Release 2.0 drew 145.3 mW there (record run of 256c181).
 Of that, 100.7 mW is in the 15 macros, and 40 mW of it is the fixed
 allowance of the specification (3 mW for each ``fakeram_256x128`` and 2 mW
 for each other macro). Nearly all of the rest is clock-pin energy, because
-each macro's timing view charges 1.345 pJ at every rising clock edge,
-whether ``ce`` is high or not. That is 3.97 mW a macro at 1474.56 MHz, while
-most macros are idle for most of an iteration. You can measure each
-macro's accesses over the workload test with ``make sram-duty``.
+each macro's timing view charges 1.345 pJ at every rising and at every
+falling clock edge, whether ``ce`` is high or not. That is 2.69 pJ a cycle,
+or 3.97 mW a macro at 1474.56 MHz, while most macros are idle for most of
+an iteration. You can measure each macro's accesses over the workload test
+with ``make sram-duty``.
 
 .. list-table::
    :header-rows: 1
@@ -1331,7 +1332,9 @@ macro's accesses over the workload test with ``make sram-duty``.
      - 20
 
 The duty is taken over the 66,110 ``core_clk`` cycles of the test, from
-time zero to its end, which is the window of sign-off's activity count.
+time zero to its end. Sign-off's activity window for the same test is
+44,853.3 ns (66,140 cycles) in release 2.0's record and release runs, which
+moves no duty by more than 0.03 points.
 ``gram`` and ``factor`` are already behind the solve unit's gate, which
 passes 55,993 of those edges.
 
@@ -1378,19 +1381,22 @@ Macro gates
 The macro sees a clock edge exactly in the cycles in which ``ce`` is high,
 so its reads and writes are those of an ungated macro. Because the gate's
 enable is the macro's own ``ce`` in the same cycle, no access can meet a
-shut gate. While the gate is shut the macro's output holds the last word
-read, and the hold register behind it holds its own copy, so nothing reads
-the macro's output outside the cycle after a read. ``scan_en`` opens every
-macro gate, which leaves the macros as in release 2.0 during shift and
-keeps them quiet, because ``ce`` is low then.
+shut gate. While the gate is shut the macro's output holds the word of its
+last access, which after a write is the word that the write replaced. The
+hold register behind it loads only in the cycle after a read, so nothing
+reads the macro's output at any other time. ``scan_en`` opens every macro
+gate, which leaves the macros as in release 2.0 during shift. ``ce`` then
+follows the shifting registers, so the macros are read and written at
+random, and you must load the microcode again after a scan test.
 
 The macro's clock runs from the tree through its gate and then a
 ``BUFx16f`` beside the clock pin, because the gate is an ``ICGx1`` and the
 pin takes 25 fF. The gate and the buffer are placed by the macro's clock
 pin when the tree is built (*Tree*), and the gate is hung on the leaf or
 upper tree net that clocks the macro nearest the domain's mean. The gate
-and the buffer add their delays to the macro's branch, which the search can
-make up by hanging the gate higher.
+and the buffer add their delays to the macro's branch. The search can make
+up part of that by hanging the gate higher, but only a whole tree level at
+a time, so a macro can still be clocked well after the mean.
 
 The enable's setup is judged at the gate's ``ENA`` pin, whose clock
 arrives a gate and a buffer earlier than the macro's, so each macro's
@@ -1402,19 +1408,21 @@ Register gates
 
 The hold register's gate is enabled by the read flag, a register in the
 wrapper's own clock, so its enable arrives early in the cycle. The present
-set's enable comes from the access and commit registers of the solve unit
-and the synchronized reset. The tree builder balances these gated branches
-against the rest of the tree, as it does the older gates.
+set's enable comes from the access and commit registers of the solve unit,
+the sequencer's ``busy`` register and the synchronized reset. The tree
+builder balances these gated branches against the rest of the tree, as it
+does the older gates.
 
 Scan and latency
 ~~~~~~~~~~~~~~~~
 
 Every new gate has ``scan_en`` on its test enable, so in the ``shift`` mode
-each gated register shifts at every edge, and the chains hold the same flops
-as in release 2.0. In a capture cycle the gates follow their functional
-enables. No register, stage or cycle is added to any path, so the
-iteration's 27,858 cycles and the latency from ``release_pulse`` stay as
-they are.
+each gated register shifts at every edge. The chains hold release 2.0's
+flops less 35 copies of the read flag, because each wrapper now keeps one
+read flag where release 2.0 kept two or four (15 flops in place of 50). In
+a capture cycle the gates follow their functional enables. No register,
+stage or cycle is added to any path, so the iteration's 27,858 cycles and
+the latency from ``release_pulse`` stay as they are.
 
 Layout results
 --------------
