@@ -609,12 +609,16 @@ run record that says so.
        later build can compare the register clock pins instead.
      - ``scripts/ref_data_capture.tcl`` at SS and FF on that layout
        (``ref_data`` registers late 295.9 to 313.4 ps at SS, 200.3 to
-       211.0 ps at FF). The comparison with the tree's mean was a query
-       that is not kept; no project check makes it, so it stays open. On
-       256c181's final layout, where the branch hangs straight on a tree
-       leaf net, the registers' late arrival is 297.4 to 308.2 ps at SS and
-       215.4 to 225.1 ps at FF, against the script's mean core_clk arrival
-       of 292.6 and 196.0 ps (``runs/14_release_2_0.rst``).
+       211.0 ps at FF). On 256c181's final layout, where the branch hangs
+       straight on a tree leaf net, the registers' late arrival is 297.4
+       to 308.2 ps at SS and 215.4 to 225.1 ps at FF, against the script's
+       mean core_clk arrival of 292.6 and 196.0 ps
+       (``runs/14_release_2_0.rst``). ``make clock-report`` now compares
+       the branch with the mean of the domain's 21,614 register and SRAM
+       clock pins. On that layout with its release run's parasitics it
+       gives a branch mean of 302.2 ps against 315.0 ps at SS (12.9 ps
+       early) and 219.8 ps against 210.0 ps at FF (9.8 ps late), in both
+       modes.
    * - 45
      - ``ref_valid_q`` stands at (138.7, 149.9) um, 171 um from its pin,
        while the 128 ``ref_data`` registers stand at x 10.5 to 26.9 um. The

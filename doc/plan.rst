@@ -1001,6 +1001,15 @@ macro gates are hung by the flow as *Tree* describes.
      - during reset, on an accepted register write and on a commit
      - 1
 
+You can see how each gated branch sits in the tree with ``make
+clock-report``. For every ``ICG`` cell on ``core_clk`` in the layout it
+gives the registers and SRAM clock pins below the gate and their earliest,
+mean and latest arrival, with the mean's offset from that of the whole
+domain. A sink behind nested gates counts for the innermost one. The same
+figures are given for the ``ref_data`` and ``ref_valid`` capture registers.
+The report fails if it finds no gate or misses a capture register, and
+``CLOCK_GATES`` can name gates (as globs) that must be found.
+
 Lane and APB clocks
 ~~~~~~~~~~~~~~~~~~~
 

@@ -30,6 +30,7 @@ MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
 .PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad loop-slack loop-slack-bad clock-report-bad
 .PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad spare-report spare-report-bad
+.PHONY: clock-branches-bad
 
 checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack spare-report
 
@@ -56,10 +57,14 @@ gray-report-bad:
 	  $(STA_RUN) scripts/gray_report.tcl; then echo "gray-report-bad: FAIL the far stage passed"; exit 1; \
 	else echo "gray-report-bad: PASS the far stage failed, as it must"; fi
 
-# Skew and insertion delay of every clock at each corner and mode
+# Skew and insertion delay of every clock at each corner and mode, and the
+# core_clk arrival of each gated branch and of the reference capture registers
+# The gates are those of the layout. Each glob in CLOCK_GATES must match one of them.
+CLOCK_GATES ?=
 clock-report:
 	@failed=0; for mode in $(CHECK_MODES); do for corner in SS FF; do \
 	  $(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/clock SIGNOFF_MODE=$$mode CORNER=$$corner \
+	  CLOCK_GATES="$(CLOCK_GATES)" \
 	  $(STA_RUN) scripts/clock_report.tcl || failed=1; done; done; \
 	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; echo "clock-report: PASS"
 
@@ -94,6 +99,21 @@ clock-report-bad:
 	@if $(MAKE) --no-print-directory clock-report CHECK_SDC=tests/cases/clock_slew_limit.sdc CHECK_MODES=func \
 	  CHECKS_BUILD=$(CHECKS_BUILD)/clock_bad; then echo "clock-report-bad: FAIL the 1 ps limit passed"; exit 1; \
 	else echo "clock-report-bad: PASS the 1 ps limit failed, as it must"; fi
+
+# Show the branch report failing on a gate and a reference bus that the layout lacks
+BRANCHES_BAD = $(CHECKS_BUILD)/clock_branches_bad
+clock-branches-bad:
+	@mkdir -p $(BRANCHES_BAD)
+	@echo "clock-branches-bad: func at SS with gate u_solve.u_missing_gate.u_icg and bus ref_missing"
+	@if $(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(BRANCHES_BAD) SIGNOFF_MODE=func CORNER=SS \
+	  CLOCK_GATES=u_solve.u_missing_gate.u_icg REF_DATA_PORT=ref_missing \
+	  $(STA_RUN) scripts/clock_report.tcl > $(BRANCHES_BAD)/clock_report.log 2>&1; \
+	then echo "clock-branches-bad: FAIL the missing gate and bus passed"; exit 1; fi
+	@grep 'clock_report: FAIL' $(BRANCHES_BAD)/clock_report.log
+	@if grep -q 'FAIL no clock gate on core_clk matches u_solve.u_missing_gate.u_icg' $(BRANCHES_BAD)/clock_report.log && \
+	  grep -q 'FAIL 128 of 128 ref_missing capture registers not found' $(BRANCHES_BAD)/clock_report.log; \
+	then echo "clock-branches-bad: PASS the missing gate and bus failed, as they must"; \
+	else echo "clock-branches-bad: FAIL the run failed, but not on the missing gate and bus"; exit 1; fi
 
 # Utilization, SLVT share and cell count
 design-figures:
