@@ -61,7 +61,8 @@ release: final
 	$(call signoff_and_checks,--release)
 
 # Everything that continuous integration runs
-ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares eco-ci
+ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares eco-ci \
+	sram-gates sram-duty sram-duty-bad
 
 # Spare report and its bad case on the routed layout
 ci-spares: final

@@ -137,3 +137,8 @@ scheme = "qualified"
 from = ["u_apb.u_regs.ack_err", "u_apb.u_regs.ack_rdata"]
 to = ["u_apb.u_bridge.pslverr", "u_apb.u_bridge.prdata"]
 reason = "the answer held in core_clk, loaded in pclk when the synchronized acknowledge toggle changes"
+
+# Release 2.1's own target: the workload's power at most 115 mW, about 21% below release 2.0's 145.3 mW
+[[goal]]
+figure = "power_mw"
+max = 115
