@@ -48,6 +48,43 @@ foreach clock [all_clocks] {
   }
 }
 
+# Put a buffer back on an input port whose buffer repair folded into logic
+# Placement's timing repair once rebuilt ref_valid's buffer and the gate
+# behind it into one AND2 at the port, which left the port driving logic.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set restored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  set loads [$net getITerms]
+  set bare 0
+  foreach iterm $loads {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  while {[$block findInst "port_buffer_$name"] ne "NULL"} {
+    append name _
+  }
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend restored [$bterm getName]
+}
+if {[llength $restored]} {
+  puts "port_buffers: put a buffer back on [llength $restored] ports: [lsort $restored]"
+}
+
 set moved 0
 set skipped {}
 set total_before 0.0
