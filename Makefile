@@ -17,6 +17,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include tb/latency.mk
 include tb/apb_order.mk
+include scripts/mutant_checks.mk
 include scripts/power.mk
 include scripts/power_checks.mk
 
