@@ -63,7 +63,7 @@ release: final
 
 # Everything that continuous integration runs
 ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares eco-ci \
-	sram-gates sram-duty sram-duty-bad
+	sram-gates sram-duty sram-duty-bad mac-accumulate mac-accumulate-bad
 
 # Spare report and its bad case on the routed layout
 ci-spares: final

@@ -380,7 +380,36 @@ if {$size eq "none"} {
 puts [format "Clock trees: %d reference capture registers on %d leaves, driver %s, from %s, %+.1f ps from the mean (%d nets tried)" \
   [llength $capture_pins] [llength $capture_leaves] $size [$capture_source getName] $error [llength $candidates]]
 set sram_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set slower_gate_masters {}
+foreach name {ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_R} {
+  lappend slower_gate_masters [$db findMaster $name]
+}
+set delay_masters [list [$db findMaster BUFx4f_ASAP7_75t_SL] [$db findMaster BUFx2_ASAP7_75t_SL]]
 set index 0
+
+# Find the tree nets that an SRAM clock can hang on, each with its gate
+# A net driven by a tree buffer qualifies, except those of the trunk, the
+# capture branch and the other SRAM clocks.
+set macro_reach [expr {120 * $dbu}]
+set tree_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set tree_driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tree_driver [$iterm getInst]
+    }
+  }
+  if {$tree_driver eq "" || ![regexp {^BUF} [[$tree_driver getMaster] getName]]} continue
+  if {[regexp {^(core_clk_trunk_|sram_clock_buffer_|capture_clock_)} [$tree_driver getName]]} continue
+  set root [clock_root $net]
+  if {[lindex $root 0] eq "core_clk" && ![lindex $root 2]} {
+    dict set tree_nets $net [lindex $root 1]
+  }
+}
+set capture_nets [list $capture_source [[[driver $capture_source] findITerm A] getNet]]
+puts "Clock trees: [dict size $tree_nets] tree nets that an SRAM clock can hang on"
 dict for {pin root} $sram_pins {
   lassign $root port gate inverted
   if {$port ne "core_clk" || $inverted} {
@@ -399,47 +428,39 @@ dict for {pin root} $sram_pins {
     }
   }
   set macro [$macro_pin getInst]
-  set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
   lassign [$macro_pin getAvgXY] found x y
   set side [expr {$x < ([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$x + $side * $dbu}] $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $macro_pin disconnect
-  $macro_pin connect $net
 
-  # Put a macro's own gate beside its buffer, which the gate drives
-  # The gate is weak and the macro's clock pin takes 25 fF, so the buffer
-  # stays at the pin behind the gate.
-  set hang [$buffer findITerm A]
+  # Give a macro's own gate the strength of a clock buffer, beside the pin
+  # The RTL's ICGx1 took about 60 ps at SS to drive a BUFx16f at the pin,
+  # and two macros arrived 39 and 42 ps after the mean however high they
+  # hung. An ICGx8DC drives the pin's 25 fF on its own in about 30 ps.
   if {$macro_gate ne ""} {
-    $macro_gate setLocation [expr {$x + $side * 3 * $dbu}] $y
+    $macro_gate swapMaster $macro_gate_master
+    [[$macro_gate findITerm GCLK] getNet] setSigType CLOCK
+    $macro_gate setLocation [expr {$x + $side * $dbu}] $y
     $macro_gate setPlacementStatus PLACED
-    $hang connect $gated_net
     set hang $pin
+  } else {
+    set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
+    $buffer setLocation [expr {$x + $side * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $macro_pin disconnect
+    $macro_pin connect $net
+    set hang [$buffer findITerm A]
   }
 
-  # Try the leaf and the levels above it and keep the closest
-  # The net that drives the reference capture branch is left out, so that
-  # no macro buffer loads it.
-  set best ""
+  # Collect the leaf and the levels above it
   set source [nearest_leaf $macro_pin [dict filter $leaves script {net leaf} {expr {[lindex $leaf 1] eq $gate}}]]
   if {$source eq ""} {
     error "cts: no register leaf behind '$gate' for [$macro getName]"
   }
+  set candidates {}
   for {set level 0} {$level <= 3} {incr level} {
-    if {$source ne $capture_source} {
-      $hang disconnect
-      $hang connect $source
-      estimate_parasitics -placement
-      set error [expr {[late_arrival [$macro getName]/clk] - $target}]
-      if {$best eq "" || abs($error) < abs($best)} {
-        set best $error
-        set best_source $source
-      }
-    }
+    lappend candidates $source
     set upper [driver $source]
     if {[string match core_clk_trunk_* [$upper getName]] || ![regexp {^BUF} [[$upper getMaster] getName]]} break
     set source [[$upper findITerm A] getNet]
@@ -450,9 +471,99 @@ dict for {pin root} $sram_pins {
     # behind it (186 ps of slew at the solve unit's gate).
     if {![regexp {^BUF} [[[driver $source] getMaster] getName]]} break
   }
+
+  # Add every other tree net behind the same gate whose driver is near
+  # With a gate and a buffer in front of the macro, the nearest leaf's own
+  # levels left two macros 43 and 47 ps after the mean.
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  dict for {tree_net tree_gate} $tree_nets {
+    if {$tree_gate ne $gate || $tree_net in $candidates} continue
+    lassign [[[driver $tree_net] findITerm Y] getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $macro_reach} {
+      lappend candidates $tree_net
+    }
+  }
+
+  # Keep the candidate that clocks the macro nearest the mean
+  # The net that drives the reference capture branch, and the net above it,
+  # are left out, so that no macro moves the branch after it was chosen.
+  set best ""
+  set early {}
+  foreach source $candidates {
+    if {$source in $capture_nets} continue
+    $hang disconnect
+    $hang connect $source
+    estimate_parasitics -placement
+    set error [expr {[late_arrival [$macro getName]/clk] - $target}]
+    if {$error < 0} {
+      lappend early [list $error $source]
+    }
+    if {$best eq "" || abs($error) < abs($best)} {
+      set best $error
+      set best_source $source
+    }
+  }
+
+  # Try slower gates and delay buffers on the nets that clock the macro early
+  # Where few tree nets lie near a macro, the nearest arrivals can be 30 ps
+  # or more to either side of the mean. A slower gate, a delay buffer beside
+  # the gate, or both, on an early net can land nearer it. Only gates that
+  # drive the pin at under 60 ps of slew at TT are tried.
+  set best_master $macro_gate_master
+  set best_delay ""
+  if {$macro_gate ne "" && abs($best) > 10.0} {
+    set delay_net [odb::dbNet_create $block "sram_gate_delay_net_$index"]
+    $delay_net setSigType CLOCK
+    foreach entry [lrange [lsort -real -decreasing -index 0 $early] 0 5] {
+      set source [lindex $entry 1]
+      foreach delay_master [concat [list ""] $delay_masters] {
+        $hang disconnect
+        if {$delay_master eq ""} {
+          $hang connect $source
+        } else {
+          set delay [odb::dbInst_create $block $delay_master "sram_gate_delay_$index"]
+          $delay setLocation [expr {$x + $side * 2 * $dbu}] $y
+          $delay setPlacementStatus PLACED
+          [$delay findITerm A] connect $source
+          [$delay findITerm Y] connect $delay_net
+          $hang connect $delay_net
+        }
+        foreach master [concat [list $macro_gate_master] $slower_gate_masters] {
+          $macro_gate swapMaster $master
+          estimate_parasitics -placement
+          set error [expr {[late_arrival [$macro getName]/clk] - $target}]
+          if {abs($error) < abs($best)} {
+            set best $error
+            set best_source $source
+            set best_master $master
+            set best_delay $delay_master
+          }
+        }
+        if {$delay_master ne ""} {
+          odb::dbInst_destroy $delay
+        }
+      }
+    }
+    $macro_gate swapMaster $best_master
+    $hang disconnect
+    if {$best_delay ne ""} {
+      set delay [odb::dbInst_create $block $best_delay "sram_gate_delay_$index"]
+      $delay setLocation [expr {$x + $side * 2 * $dbu}] $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $best_source
+      [$delay findITerm Y] connect $delay_net
+      set best_source $delay_net
+    } else {
+      odb::dbNet_destroy $delay_net
+    }
+  }
   $hang disconnect
   $hang connect $best_source
-  puts [format "Clock trees: %s clocked from %s, %+.1f ps from the mean" [$macro getName] [$best_source getName] $best]
+  estimate_parasitics -placement
+  set hang_pin [[$hang getInst] getName]/[[$hang getMTerm] getName]
+  puts [format "Clock trees: %s clocked from %s through %s, %+.1f ps from the mean (%d nets tried; %.1f ps at the driver, %.1f ps at %s)" \
+    [$macro getName] [$best_source getName] [[[$hang getInst] getMaster] getName] $best [llength $candidates] \
+    [late_arrival [[driver $best_source] getName]/Y] [late_arrival $hang_pin] $hang_pin]
   incr index
 }
 
