@@ -174,6 +174,20 @@ if {[llength $capture_pins] != 128} {
 }
 puts "Clock trees: [llength $capture_pins] reference capture registers taken off the tap"
 
+# Give the read hold and present set gates the strength of a clock buffer
+# Their branches of 36 to 1,152 registers hang below the gate's own delay,
+# and behind the RTL's ICGx1 they arrived up to 28 ps after the mean at SS,
+# where the older gates' large branches are balanced within a few ps.
+set strong_gate [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set strong_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {\.u_(hold|present)_gate\.} [$inst getName]]} {
+    $inst swapMaster $strong_gate
+    incr strong_gates
+  }
+}
+puts "Clock trees: $strong_gates read hold and present set gates sized to [$strong_gate getName]"
+
 # Build every tree from SLVT buffers, with 15 ps of the skew target left
 # With LVT buffers core_clk took about 390 ps at SS, over its 380 ps target.
 # The tree's few hundred buffers add under one point to the SLVT share.
@@ -192,12 +206,23 @@ proc driver {net} {
   error "cts: [$net getName] has no driver"
 }
 
+# Find the output pin that drives a net
+# A small gated branch can hang straight on its gate's GCLK.
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
 # Find the leaf net whose driver stands nearest a pin
 proc nearest_leaf {pin leaves} {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   foreach net [dict keys $leaves] {
-    lassign [[[driver $net] findITerm Y] getAvgXY] found x y
+    lassign [[driver_pin $net] getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $net
@@ -216,12 +241,12 @@ proc late_arrival {pin} {
   return $late
 }
 
-# Hang each SRAM clock pin on the register tree
-# The macro gets a buffer of its own at its pin, driven from the nearest leaf
-# net behind the same clock gate, or from one of the three levels above it,
-# whichever clocks the macro nearest the mean arrival at the registers. The
-# pins of the north row lie at the top edge, far from any leaf, so the wire
-# there costs about a level.
+# Hang each SRAM clock on the register tree
+# The macro's own gate, or a buffer where it has none, stands at its pin and
+# is driven from the tree net behind the same upper gate that clocks the
+# macro nearest the mean arrival at the registers. The pins of the north row
+# lie at the top edge, far from any leaf, so the wire there costs about a
+# level.
 estimate_parasitics -placement
 set counts [dict create]
 foreach inst [$block getInsts] {
@@ -244,7 +269,8 @@ set sum 0.0
 set registers 0
 dict for {net leaf} $leaves {
   lassign $leaf count gate
-  set sum [expr {$sum + $count * [late_arrival [[driver $net] getName]/Y]}]
+  set output [driver_pin $net]
+  set sum [expr {$sum + $count * [late_arrival [[$output getInst] getName]/[[$output getMTerm] getName]]}]
   incr registers $count
 }
 set target [expr {$sum / $registers}]
