@@ -940,20 +940,19 @@ hangs the leaf buffers on every upper net of the ungated tree in turn,
 through a branch driver of each size from ``BUFx8`` to ``BUFx24`` at the
 middle of the leaf buffers or with no driver, and keeps the choice that
 clocks the registers nearest the mean late arrival at the leaf buffers at
-SS on placement estimates. No SRAM clock buffer is hung on the net that
-drives the branch. ``ref_valid``'s register stays on the tree, because it
+SS on placement estimates. No SRAM clock gate is hung on the net that
+drives the branch or on the net above it. ``ref_valid``'s register stays on the tree, because it
 lies 115 um from the column, where a leaf of the branch gave its clock pin
 82 ps of slew.
 
 The SRAM clocks are taken off the clock before the tree is built, each
 with its own clock gate, because the builder would give the macros a tree
 of their own, clocked well ahead of the registers around them. Afterwards
-each macro gets a ``BUFx16f`` SLVT buffer beside its clock pin, driven by
-its gate, which is placed beside the buffer. The gate is hung on the
-nearest leaf net behind the same upper clock gate, or on one of the three
-levels above it, whichever clocks the macro nearest the mean arrival at the
-registers. The
-``gram`` and ``factor`` macros are behind the solve unit's gate, and the
+each gate is placed beside its macro's clock pin, which it drives alone
+(*Macro gates*). It is hung on the tree net behind the same upper clock
+gate that clocks the macro nearest the mean arrival at the registers, out
+of the nearest leaf net, the three levels above it and every tree net
+whose driver lies within 120 um of the pin. The ``gram`` and ``factor`` macros are behind the solve unit's gate, and the
 others are on the ungated clock. The clock pins of the north row lie at the
 top edge of the macros, far from any leaf, where the wire costs about a
 buffer level.
@@ -1360,7 +1359,7 @@ record (``runs/15_release_2_1.rst``) gives the measured saving beside each.
      - Estimated saving
    * - Macro clocks
      - ``u_macro_gate`` in each SRAM wrapper, enabled by the wrapper's
-       ``ce`` in the same cycle, beside the macro's clock buffer
+       ``ce`` in the same cycle, beside the macro's clock pin
      - 39.6 mW (the clock-pin energy of the idle cycles)
    * - Read hold registers
      - ``u_hold_gate`` in each SRAM wrapper, enabled by the wrapper's read
@@ -1398,19 +1397,20 @@ gate, which leaves the macros as in release 2.0 during shift. ``ce`` then
 follows the shifting registers, so the macros are read and written at
 random, and you must load the microcode again after a scan test.
 
-The macro's clock runs from the tree through its gate and then a
-``BUFx16f`` beside the clock pin, because the gate is an ``ICGx1`` and the
-pin takes 25 fF. The gate and the buffer are placed by the macro's clock
-pin when the tree is built (*Tree*), and the gate is hung on the leaf or
-upper tree net that clocks the macro nearest the domain's mean. The gate
-and the buffer add their delays to the macro's branch. The search can make
-up part of that by hanging the gate higher, but only a whole tree level at
-a time, so a macro can still be clocked well after the mean.
+The macro's clock runs from the tree through its gate straight to the
+clock pin. The RTL's ``ICGx1`` took about 60 ps at SS to drive a
+``BUFx16f`` at the pin, which takes 25 fF, so the tree stage gives the gate
+the ``ICGx8DC`` SLVT cell, which drives the pin alone in about 30 ps. The
+gate is placed beside the pin when the tree is built (*Tree*) and hung on
+the tree net that clocks the macro nearest the domain's mean. Where the
+nets near a macro clock it early, a slower gate cell (``ICGx5`` or
+``ICGx4`` SLVT, ``ICGx8DC`` RVT, each under 60 ps of slew at TT), a delay
+buffer beside the gate, or both, can bring it nearer the mean.
 
 The enable's setup is judged at the gate's ``ENA`` pin, whose clock
-arrives a gate and a buffer earlier than the macro's, so each macro's
-``ce`` path loses that much against release 2.0. The run record gives the
-worst slack at these pins at SS.
+arrives a gate delay earlier than the macro's, so each macro's ``ce`` path
+loses that much against release 2.0. The run record gives the worst slack
+at these pins at SS.
 
 Register gates
 ~~~~~~~~~~~~~~
@@ -1419,8 +1419,10 @@ The hold register's gate is enabled by the read flag, a register in the
 wrapper's own clock, so its enable arrives early in the cycle. The present
 set's enable comes from the access and commit registers of the solve unit,
 the sequencer's ``busy`` register and the synchronized reset. The tree
-builder balances these gated branches against the rest of the tree, as it
-does the older gates.
+stage gives these 16 gates the ``ICGx8DC`` SLVT cell before the tree is
+built, because behind the RTL's ``ICGx1`` the read hold branches arrived up
+to 28 ps after the mean at SS. The tree builder balances the gated branches
+against the rest of the tree, as it does the older gates.
 
 Scan and latency
 ~~~~~~~~~~~~~~~~
