@@ -1380,8 +1380,8 @@ These were weighed and left out. The MAC array's 288 reference tap
 registers (0.51 mW) shift in most cycles of a pass. The 512 ``bc_terms``
 registers (1.08 mW) load in every cycle. Each lane's 544 elastic-buffer
 slot registers (0.25 mW a lane) are written in turn at the lane rate, so
-a gate would need one enable a slot and would add 17 gated branches to each
-lane clock for about 0.2 mW. The APB registers draw 0.56 mW in all.
+a gate would need one enable a slot and would add eight gated branches to
+each lane clock for about 0.2 mW. The APB registers draw 0.56 mW in all.
 
 Macro gates
 ~~~~~~~~~~~
