@@ -30,9 +30,9 @@ MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
 .PHONY: checks gray-report clock-report design-figures scan-flush xprop icg-probe reset-reach reset-reach-bad loop-slack loop-slack-bad clock-report-bad
 .PHONY: xprop-netlist gray-report-bad design-figures-bad scan-flush-small scan-flush-bad xprop-bad spare-report spare-report-bad
-.PHONY: clock-branches-bad
+.PHONY: clock-branches-bad gate-enable-slack gate-enable-slack-bad
 
-checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack spare-report
+checks: gray-report clock-report design-figures scan-flush xprop reset-reach loop-slack spare-report gate-enable-slack
 
 # Wait for the layout and netlist that these read, when make runs targets side by side
 gray-report-bad: | $(CHECK_LAYOUT)
@@ -73,6 +73,22 @@ loop-slack:
 	@$(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) $(STA_RUN) scripts/loop_slack.tcl
 
 # Show the loop check failing with core_clk at 400 ps
+# Setup slack at SS at every clock gate's enable and every macro's ce pin
+gate-enable-slack:
+	@mkdir -p $(CHECKS_BUILD)/gates
+	@failed=0; for mode in $(CHECK_MODES); do \
+	  $(TIMING_ENV) LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/gates SIGNOFF_MODE=$$mode \
+	  $(STA_RUN) scripts/gate_enable_slack.tcl || failed=1; done; \
+	if [ $$failed = 1 ]; then echo "gate-enable-slack: FAIL"; exit 1; fi; echo "gate-enable-slack: PASS"
+
+# Show the enable check failing with core_clk at 400 ps
+gate-enable-slack-bad:
+	@mkdir -p $(CHECKS_BUILD)/gates_bad
+	@if $(TIMING_ENV) SDC=tests/cases/loop_slack_bad.sdc LAYOUT=$(CHECK_LAYOUT) REPORT_DIR=$(CHECKS_BUILD)/gates_bad \
+	  SIGNOFF_MODE=func $(STA_RUN) scripts/gate_enable_slack.tcl; \
+	then echo "gate-enable-slack-bad: FAIL the 400 ps clock passed"; exit 1; \
+	else echo "gate-enable-slack-bad: PASS the 400 ps clock failed, as it must"; fi
+
 loop-slack-bad:
 	@if $(TIMING_ENV) SDC=tests/cases/loop_slack_bad.sdc LAYOUT=$(CHECK_LAYOUT) $(STA_RUN) scripts/loop_slack.tcl; \
 	then echo "loop-slack-bad: FAIL the 400 ps clock passed"; exit 1; \
