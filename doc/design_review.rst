@@ -771,7 +771,10 @@ run record that says so.
        after a read (63,052 to 80,589 cycles a wrapper), and no macro edge
        came without ``ce`` while ``test_en`` was low. With the 256x64 hold
        gate tied open it failed in 47,986 cycles. ``make sram-gate-idle``
-       is planned, not yet run.
+       (three wrappers against an ungated reference, idle spells of 2,000
+       to 6,000 cycles, seeds 1 to 3) passes on 2.1's RTL, and
+       ``sram-gate-idle-bad`` fails it with the hold gate tied open and with
+       a late macro gate.
    * - 54
      - The macro models leave ``rd_out`` unknown after a cycle without
        ``ce_in``, so that a stale read shows in four-state simulation.
@@ -785,9 +788,10 @@ run record that says so.
        the last access. The RTL is unchanged, because only the hold register
        reads the macro output, and its clock runs only in the cycle after a
        read.
-     - Open: ``make sram-gate-design``, whose probe checks that ``rdata``
+     - ``make sram-gate-design``, whose probe checks that ``rdata``
        changes only in the cycle after a read in all 15 wrappers over the
-       ``workload``, ``reset`` and ``apb`` runs, is planned, not yet run.
+       ``workload``, ``reset`` and ``apb`` runs, passes on 2.1's RTL;
+       ``sram-gate-design-bad`` fails it with a late macro gate.
    * - 55
      - A core reset, or an APB access to the microcode store, while the
        store's gate is shut. A coefficient write or a core reset while the
@@ -823,7 +827,9 @@ run record that says so.
      - The lockstep simulation of row 53 with ``test_en`` high for 80
        cycles of random accesses: the macro and hold gates passed every
        edge, and afterwards both wrappers read back every word as written.
-       ``make sram-gate-scan`` is planned, not yet run.
+       ``make sram-gate-scan`` and ``make sram-gate-shift`` (``scan_en``
+       through the units to all 15 wrappers) pass, and each ``-bad`` case
+       fails with a ``test_en`` tied low.
    * - 57
      - The plan said that the chains hold the same flops as in release 2.0.
        Each wrapper now keeps one read flag where release 2.0 kept two or
@@ -850,9 +856,11 @@ run record that says so.
        reads a worst setup slack of +20.2 ps over all endpoints, so every
        ``ENA`` path meets on the flow's extraction. The worst setup into the
        macros was 95.8 ps on release 2.0's layout of c4040cb (row 46).
-     - Open: sign-off's setup slack at SS at the 15 ``u_macro_gate``
-       ``ENA`` pins, beside that at the macros' ``ce_in`` pins, on the 2.1
-       layout.
+     - Met: ``make gate-enable-slack`` with sign-off's parasitics of the
+       record run of 9eab9a3's layout reads +61.5 ps at SS over the 53 gate
+       enables (``u_ref0_sram``'s macro gate) and +97.0 ps over the 15
+       ``ce_in`` pins in ``func``. The tree stage now gives each macro gate
+       an ``ICGx8DC`` at the pin with no ``BUFx16f`` (1fc5886).
    * - 59
      - The present set's enable also takes the sequencer's ``busy``
        register (a write needs ``!iter_busy``), which the plan did not name.
@@ -862,8 +870,8 @@ run record that says so.
      - low
      - Fixed in the plan (*Register gates*). The RTL is unchanged. On the
        flow's extraction this path meets with the rest (worst +20.2 ps).
-     - Open: sign-off's setup slack at SS at ``u_solve.u_present_gate``'s
-       ``ENA`` on the 2.1 layout.
+     - Met: +251.6 ps at SS from ``u_sequencer.busy`` in the same run of
+       ``make gate-enable-slack``.
    * - 60
      - The plan said that the search makes up the gate's and the buffer's
        delay by hanging the gate higher. The tree stage of the 2.1 layout
@@ -875,14 +883,16 @@ run record that says so.
        macro clock costs hold at its inputs, where the kit's view asks
        50 ps, and setup from the macro into its hold register.
      - low
-     - The plan (*Macro gates*) now says that the search moves a whole
-       tree level at a time, so a macro can stay well after the mean. A
-       finer choice, for example of the macro buffer's size, would change
-       the flow, which this review leaves as it is.
-     - Open: the routed late arrival at each macro clock pin against the
-       register mean at SS and FF, and the worst hold at FF at the macros'
-       inputs, with sign-off's parasitics of the 2.1 layout. The tree-stage
-       figures come from its log.
+     - Fixed in the flow and the plan (*Macro gates*, *Tree*): a faster
+       gate at the pin, a wider search, and slower gates or a delay buffer
+       on early nets give finer steps than a tree level.
+     - The tree stage now swaps each macro gate for an ``ICGx8DC`` that
+       drives the pin alone, and tries every tree net within 120 um, slower
+       gates and a delay buffer (1fc5886). ``make clock-report`` in the
+       record run of 9eab9a3's layout puts the macro pins -14.6 to
+       +13.5 ps from the mean at SS and -2.7 to +23.8 ps at FF, with
+       ``core_clk`` at 48.7 ps of skew at SS. Sign-off's hold is met
+       everywhere (+16.1 ps at FF).
    * - 61
      - The hold and present gates add 16 gated branches to ``core_clk``.
        The reference capture branch is chosen (+0.0 ps) before the macro
@@ -891,15 +901,19 @@ run record that says so.
        the branch's source buffer. Their load moves the branch after the
        choice, while *Tree* bars only the branch's own source net.
      - low
-     - None yet. The flow's routed report of the 2.1 layout reads
+     - Fixed in the flow and the plan (*Tree*). The flow's routed report
+       of the first 2.1 layout read
        ``core_clk`` at 325.5 ps and 55.1 ps of skew at SS, 211.9 and
        32.4 ps at FF. The same report read 322.8 and 60.0 ps at SS in
        release 2.0's release run, whose ``make clock-report`` with
        sign-off's parasitics gave 341.4 and 46.5 ps, so the new branches
        do not widen the skew on this measure.
-     - Open: ``make clock-report`` (the domain and each gated branch) and
-       ``scripts/ref_data_capture.tcl`` at SS and FF with sign-off's
-       parasitics of the 2.1 layout.
+     - The tree stage now also bars the net above the branch's source
+       (1fc5886). ``make clock-report`` in the record run of 9eab9a3's
+       layout: ``core_clk`` 48.7 ps and 353.2 ps at SS, 38.3 ps and
+       244.1 ps at FF, both modes; the ``ref_data`` registers -13.7 ps from
+       the mean at SS and +12.9 ps at FF; the read hold branches up to
+       +29.9 ps at SS.
    * - 62
      - The estimates of *Power*, recomputed. The kit's macro views charge
        1.345 pJ at every rising and every falling clock edge (2.69 pJ a
@@ -920,5 +934,6 @@ run record that says so.
        The total of about 43 mW stands. The 17 branches are left to the
        plan's author, and the run record must exist before the release.
      - Sign-off's power check of release 2.0's record run (145.3 mW, its
-       per-instance table), read. Open: the power of the 2.1 layout, which
-       no sign-off run has measured yet.
+       per-instance table), read. Release 2.1's record run measured
+       101.0 mW (``runs/15_release_2_1.rst``), and the plan now counts eight
+       branches a lane.
