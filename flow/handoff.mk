@@ -133,13 +133,14 @@ handoff-check-pins-bad: $(HANDOFF)/fecht_dpd.lef $(HANDOFF)/fecht_dpd.v $(HANDOF
 # The layout is written from the delivered database, so that both agree.
 # In shift mode OpenSTA passes no rising edge through a clock gate whose SE
 # is held at 1, so flat timing there leaves the gated registers unclocked.
-# The shift ports below therefore end at registers outside the clock gates
-# (no core_clk chain has both ends there), and scan_en, held by case
-# analysis, must have no timing in either view ("-" for its clock).
+# The shift ports below therefore end at registers outside the clock gates.
+# In release 2.1's layout chain 8 ends behind a clock gate, so chain 9,
+# whose two ends lie outside every gate, stands for core_clk. scan_en, held
+# by case analysis, must have no timing in either view ("-" for its clock).
 HANDOFF_TIMING_RUN = openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit flow/handoff_check_model.tcl
 HANDOFF_CHECK_PORTS_func = lane0_data[0] lane0_clk ref_data[0] core_clk release_pulse core_clk \
 	coef_valid core_clk prdata[0] pclk
-HANDOFF_CHECK_PORTS_shift = scan_in[9] core_clk scan_out[8] core_clk scan_in[11] lane0_clk scan_out[11] lane0_clk \
+HANDOFF_CHECK_PORTS_shift = scan_in[9] core_clk scan_out[9] core_clk scan_in[11] lane0_clk scan_out[11] lane0_clk \
 	scan_in[15] pclk scan_out[15] pclk scan_en -
 HANDOFF_TOLERANCE = 5
 handoff_timing_env = HANDOFF_FLOW=flow HANDOFF_SDC=constraints/fecht_dpd.sdc SIGNOFF_MODE=$(1) \
