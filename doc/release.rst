@@ -7,8 +7,8 @@ repository holds no tags, so check a release out by its commit.
 To rebuild a release, clone the repository, check out the release's commit
 in a clean folder with the locked limits beside it, make ``build`` a link
 to an empty folder if you want, and run ``make release`` there. Each
-commit's own Makefile builds that release: release 2.0 and 1.1 from their
-RTL, release 1.2 by rebuilding release 1.1, checking its DEF digest and
+commit's own Makefile builds that release: releases 2.1, 2.0 and 1.1 from
+their RTL, release 1.2 by rebuilding release 1.1, checking its DEF digest and
 applying the first ECO, and release 1.3 by doing the same and applying the
 second ECO on release 1.2's database. Release 1.0 predates ``make
 release`` and is rebuilt with ``make signoff``. The ECO stages, patches and
@@ -37,6 +37,9 @@ commits; main keeps their limits in ``signoff/`` and their run records in
    * - 2.0
      - 7620809
      - ``runs/14_release_2_0.rst``
+   * - 2.1
+     - e8a8844
+     - ``runs/15_release_2_1.rst``
 
 Release 1.0
 -----------
@@ -426,3 +429,89 @@ What stays open
   project check does yet (``doc/design_review.rst``, row 51).
 - The models leave out the crossing bounds (exceptions with ``-to``), and
   do not cover the capture cycle of scan.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit e8a8844. It recovers power on release 2.0's outline,
+macro and pin placement, power grid and spare plan, with a clock gate in
+front of every SRAM macro, every SRAM wrapper's read hold register and the
+present coefficient set (``doc/plan.rst``, Power). ``make release`` in a
+clean checkout of that commit, with the locked limits and testbench beside
+it, built the block from the RTL to the GDS and gave SIGNOFF PASS for
+``fecht_dpd`` under the release bars, with the lock judged, the record
+compared with ``runs/signoff.csv``, the power goal (101.0 mW, at most
+115 mW) and the die-area goal met, and every project check of ``make
+checks`` passed (``runs/15_release_2_1.rst``). Later commits change records,
+documents, the hand-off check's shift ports and the release that ``make
+eco-start`` checks against.
+
+Release 2.1's final DEF (``build/flow/final/fecht_dpd.def``) has this
+SHA-256 digest, and the next metal-only change starts from a database whose
+DEF has it (``make eco-start``):
+
+.. code-block:: text
+
+   release 2.1 final DEF sha256 1b0b02c48c7707008256d5f7a2656671de8a6eff06a2d5fc4a8a2404e10ed787
+
+What it holds
+~~~~~~~~~~~~~
+
+- Release 2.0's RTL with two clock gates in each SRAM wrapper (the macro's,
+  enabled by ``ce``, and the read hold register's, enabled by the read
+  flag), the present set behind ``u_solve.u_present_gate``, and release
+  2.0's testbench unchanged.
+- The tree stage's gate sizing (``ICGx8DC`` at each macro's clock pin and
+  at the 16 register gates) and its search for each macro gate's tree net,
+  with slower gates and a delay buffer for early nets (``flow/cts.tcl``),
+  and the port buffer step that restores a buffer on a port that repair
+  folded into logic (``flow/port_buffers.tcl``).
+- 130 clusters of 13 spare cells (1,690 cells), all free.
+- The checks of the gated macros (``make sram-gates``), the duty probe
+  (``make sram-duty``), the gate enable slack (``make gate-enable-slack``),
+  the gated branches in ``make clock-report``, and ``make power-report``.
+
+Figures
+~~~~~~~
+
+The README's target table gives every figure with its source. The main
+ones: 101.0 mW on the workload (release 2.0: 145.3 mW), setup slack
++30.7 ps at SS, hold slack +16.1 ps at FF, ``core_clk`` skew 48.7 ps and
+insertion 353.2 ps at SS, static drop 1.03% at most, Gray buses at most
+220.0 ps and 53.6 ps of spread, worst spare reach 23.5 um (11.3 um at the
+focus registers), 27,858 core cycles an iteration and 30 core cycles from
+the lane pins to the capture. Timing and power rest on the SRAMs'
+typical-only views and are estimates, and the macros' saving rests on
+views that charge every clock edge.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The macros' 39.6 mW saving is measured with the kit's SRAM views, which
+  charge 1.345 pJ at every clock edge, enabled or not. A memory whose view
+  charges its clock only in enabled cycles would show much less.
+- Sign-off's ``rtl`` check rests 8 compare points (``u_lane0.crc[0]``,
+  ``crc[2]``, ``crc[11]``, ``crc_kept[0]`` and the same four of
+  ``u_lane1``) on 64 random runs of 20,000 cycles, not on a proof.
+- The read hold branches arrive up to 29.9 ps after the ``core_clk`` mean
+  at SS, which the skew target holds but the tree builder does not even
+  out, and the tree stage's estimates of the macro gates' long wires
+  differed from the routed arrivals by up to 33 ps in an earlier layout.
+- The gated macros' checks run on the RTL in zero-delay simulation; the
+  present set's gate has no probe of its own.
+- Mutant survivors 1 and 98 of the default draw and 14, 21, 29 and 96 of
+  the draw with seed 97, with reasons in ``tests/mutants/README.rst``;
+  those of earlier draws stay in ``tb/runs.txt``.
+- DRC rule V1.S.4, which sign-off does not judge, marks the reset
+  synchronizers' ``DFFASRHQNx1`` flops (four markers in each of the seed 21
+  and 22 draws, none in the default draw); the kit has no other flop with
+  an asynchronous set and reset. Each draw leaves four fifths of the
+  windows out.
+- A fix's chain join needs its two new links timed in shift mode, which no
+  project check does yet (``doc/design_review.rst``, row 51). The models
+  leave out the crossing bounds and do not cover the capture cycle of scan.
+- The shift model's setup arcs at ``scan_in[8]`` lie up to 7.2 ps below
+  the ``func`` model's (hold up to 1.2 ps), where release 1.1's two models
+  agreed within 0.01 ps; the cause was not traced, and the hand-off check
+  cannot see it, because that chain end lies behind a clock gate
+  (``doc/integration.rst``).
