@@ -264,3 +264,44 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,829 cells
+   * - ``15_release_2_1``
+     - 622fbb5
+     - first routed layout of the gated RTL: ``power``, ``ir``, ``slack``,
+       ``electrical`` and ``clocks`` checks; 100.3 mW; failed
+       ``electrical`` at the ``ref_valid`` port
+     - +25.8
+     - 0
+     - +17.1
+     - 0 (detailed)
+     - not run
+     -
+   * - ``15_release_2_1``
+     - 96c393f
+     - ``electrical``, ``slack``, ``clocks`` and ``power`` passed
+       (100.4 mW); two macro clocks 43 and 47 ps after the mean in the tree
+       stage
+     - +23.6
+     - 0
+     - +15.8
+     - 0 (detailed)
+     - not run
+     -
+   * - ``15_release_2_1``
+     - 1fc5886
+     - routed; ``make clock-report`` on the flow's extraction: ``core_clk``
+       70.0 ps of skew at SS, over the 60 ps target
+     - +20.2 (router)
+     - 0
+     - +16.2 (router)
+     - 0 (detailed)
+     - not run
+     -
+   * - ``15_release_2_1``
+     - 9eab9a3
+     - whole sign-off of release 2.1, recorded, SIGNOFF PASS, 101.0 mW
+     - +30.7
+     - 0
+     - +16.1
+     - 0 (detailed)
+     - 0 judged
+     - 19,767 cells
