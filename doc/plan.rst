@@ -1357,22 +1357,29 @@ record (``runs/15_release_2_1.rst``) gives the measured saving beside each.
    * - Change
      - Gate and enable
      - Estimated saving
+     - Measured saving
    * - Macro clocks
      - ``u_macro_gate`` in each SRAM wrapper, enabled by the wrapper's
        ``ce`` in the same cycle, beside the macro's clock pin
      - 39.6 mW (the clock-pin energy of the idle cycles)
+     - 39.6 mW
    * - Read hold registers
      - ``u_hold_gate`` in each SRAM wrapper, enabled by the wrapper's read
        flag, which is set in the cycle after a read
      - 1.8 mW (the registers' clock pins in the cycles without a load, and
        their hold multiplexers, which go)
+     - 1.4 mW
    * - Present coefficient set
      - ``u_solve.u_present_gate``, behind the solve unit's gate, enabled
        during reset, on an accepted register write and on a commit
      - 1.6 mW (1,152 registers that load in a few cycles of an iteration)
+     - 1.7 mW
 
 The three changes together are estimated at about 43 mW, which leaves about
-102 mW against the release's target of 115 mW. Note that the macros'
+102 mW against the release's target of 115 mW. Release 2.1's record run
+measured 101.0 mW, 44.3 mW below release 2.0, of which 1.4 mW more came
+from the clock tree's leaves behind the new gates and the macro buffers
+that went. Note that the macros'
 saving is figured with the kit's SRAM views. A memory whose view charges
 its clock only in enabled cycles would show much less.
 
