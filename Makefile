@@ -62,7 +62,11 @@ release: final
 	$(call signoff_and_checks,--release)
 
 # Everything that continuous integration runs
-ci: test flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares eco-ci \
+# Coverage and mutants are left to make test and the sign-off runs: each of
+# their bench builds takes about 17 minutes on this machine (Verilator's
+# conversion of the bench), and with them CI took 2,166 s, over its 30
+# minutes (runs/15_release_2_1.rst, Continuous integration).
+ci: bench flow-ci equiv early check-floorplan check-floorplan-bad reset-reach reset-reach-bad gray-report-bad ci-spares eco-ci \
 	sram-gates sram-duty sram-duty-bad mac-accumulate mac-accumulate-bad
 
 # Spare report and its bad case on the routed layout
