@@ -443,8 +443,9 @@ it, built the block from the RTL to the GDS and gave SIGNOFF PASS for
 compared with ``runs/signoff.csv``, the power goal (101.0 mW, at most
 115 mW) and the die-area goal met, and every project check of ``make
 checks`` passed (``runs/15_release_2_1.rst``). Later commits change records,
-documents, the hand-off check's shift ports and the release that ``make
-eco-start`` checks against.
+documents, the hand-off check's shift ports, the release that ``make
+eco-start`` checks against, and CI's targets, which leave coverage and
+mutants to ``make test`` and the sign-off runs.
 
 Release 2.1's final DEF (``build/flow/final/fecht_dpd.def``) has this
 SHA-256 digest, and the next metal-only change starts from a database whose
@@ -515,3 +516,7 @@ What stays open
   agreed within 0.01 ps; the cause was not traced, and the hand-off check
   cannot see it, because that chain end lies behind a clock gate
   (``doc/integration.rst``).
+- CI runs no coverage or mutant draw: each bench build spends about 17
+  minutes in Verilator's gate optimization on this machine (cause not
+  traced), and with them CI ran over its 30 minutes; they run in ``make
+  test`` and the sign-off runs (``runs/15_release_2_1.rst``).

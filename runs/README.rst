@@ -305,3 +305,12 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,767 cells
+   * - ``15_release_2_1`` (release)
+     - e8a8844
+     - release sign-off of release 2.1 from a clean checkout, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +16.1
+     - 0 (detailed)
+     - 0 judged
+     - 19,767 cells
