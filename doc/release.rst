@@ -512,10 +512,11 @@ What stays open
   project check does yet (``doc/design_review.rst``, row 51). The models
   leave out the crossing bounds and do not cover the capture cycle of scan.
 - The shift model's setup arcs at ``scan_in[8]`` lie up to 7.2 ps below
-  the ``func`` model's (hold up to 1.2 ps), where release 1.1's two models
-  agreed within 0.01 ps; the cause was not traced, and the hand-off check
-  cannot see it, because that chain end lies behind a clock gate
-  (``doc/integration.rst``).
+  the ``func`` model's (hold up to 1.2 ps), because chain 8's first flop has
+  its D pin tied low and its SI arcs depend on D and SE; the shift model's
+  figure is the right one for shift, traced at SS only
+  (``doc/integration.rst``). The hand-off check cannot compare that chain
+  end, because it lies behind a clock gate.
 - CI runs no coverage or mutant draw: each bench build spends about 17
   minutes in Verilator's gate optimization on this machine (cause not
   traced), and with them CI ran over its 30 minutes; they run in ``make

@@ -564,8 +564,13 @@ models within 0.68, 0.38 and 0.25 ps, each corner's model written in a
 session of its own, and every bad case failed. The spare list holds 1,690
 rows, all free. A comparison of the Liberty files found the shift model's
 setup arcs at ``scan_in[8]`` up to 7.2 ps below the ``func`` model's, where
-release 1.1's models agreed within 0.01 ps; the cause was not traced
-(``doc/integration.rst``).
+release 1.1's models agreed within 0.01 ps. A later trace with the router's
+timer at SS, one session for each mode, on the final DEF and the flow's
+parasitics of the CI build of fdd6b92 (same digest), found the cause: chain
+8's first flop has its D pin tied low, and its SI setup arc for ``!D *
+SE`` (4.45 ps), which holds in shift mode, replaces the arc without a
+condition (11.47 ps) that ``func`` mode leaves; clock and data paths are
+equal in both modes (``doc/integration.rst``).
 
 Continuous integration
 ----------------------
@@ -614,7 +619,8 @@ What stays open
   with reasons in ``tests/mutants/README.rst``; survivor 21 is caught only
   by the RTL's assertion, which the mutant draw strips.
 - The shift model's ``scan_in[8]`` arcs differ from the ``func`` model's by
-  up to 7.2 ps, cause not traced.
+  up to 7.2 ps, traced at SS to the SI arcs of a flop with its D tied low
+  (the shift figure is the right one for shift); TT and FF not traced.
 - V1.S.4 in the synchronizer flops, not judged; the three DRC draws leave
   windows unchecked.
 - The SLVT share rose from 3.63% to 5.77%; the repair choices behind it
