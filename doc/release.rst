@@ -442,7 +442,8 @@ it, built the block from the RTL to the GDS and gave SIGNOFF PASS for
 ``fecht_dpd`` under the release bars, with the lock judged, the record
 compared with ``runs/signoff.csv``, the power goal (101.0 mW, at most
 115 mW) and the die-area goal met, and every project check of ``make
-checks`` passed (``runs/15_release_2_1.rst``). Later commits change records,
+checks`` passed (``runs/15_release_2_1.rst``). The same command on a clean
+checkout of d25079d gave the same final DEF and verdict. Later commits change records,
 documents, the hand-off check's shift ports, the release that ``make
 eco-start`` checks against, and CI's targets, which leave coverage and
 mutants to ``make test`` and the sign-off runs.

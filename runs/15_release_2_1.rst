@@ -550,6 +550,14 @@ FF), ``design-figures``, ``scan-flush``, ``xprop``, ``reset-reach``,
 ``loop-slack``, ``spare-report`` and ``gate-enable-slack``. The run took
 75 minutes, with the two DRC draws and the hand-off run beside it.
 
+The same command on a clean checkout of d25079d, the commit that records
+the runs above and leaves coverage and mutants out of CI, gave the same:
+final DEF 1b0b02c4..., SIGNOFF PASS for ``fecht_dpd`` under ``--release``
+with 29 passed (record 17 of 17, goals 3 of 3, power 101.02 mW), and every
+check of ``make checks`` passed. It ran alone on the machine and took
+6,691 s; sign-off's own checks took 4,733 s of it. The regenerated Gray
+page differs from the committed one only in the commit that it names.
+
 Hand-off
 --------
 
@@ -584,7 +592,9 @@ command with ``--stats`` spent 1,074 of 1,158 s in its gate optimization
 stage (``059_gate``); the same command on release 2.0's RTL and bench
 (7620809) took 1,137 s, and ``fecht_dpd`` alone, without the bench,
 7.5 s, so the time comes from the bench together with the design, not from
-release 2.1's clock gates. Release 2.0's CI had passed in 1,071 s with the
+release 2.1's clock gates. The same command without sign-off's probe file,
+or with ``--x-initial fast --x-assign fast``, spent 1,069 and 1,104 s in
+conversion, so neither is the cause. Release 2.0's CI had passed in 1,071 s with the
 same targets, so the machine now runs that stage more slowly than it did
 then; the cause inside Verilator was not traced.
 

@@ -314,3 +314,13 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,767 cells
+   * - ``15_release_2_1`` (release)
+     - d25079d
+     - release sign-off of release 2.1 again from a clean checkout, SIGNOFF PASS,
+       same final DEF
+     - +30.7
+     - 0
+     - +16.1
+     - 0 (detailed)
+     - 0 judged
+     - 19,767 cells
