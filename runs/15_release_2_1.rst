@@ -611,6 +611,10 @@ floorplan, reset, Gray and spare checks with their bad cases,
 bad cases, ``sram-duty``, ``sram-duty-bad``, ``mac-accumulate`` and
 ``mac-accumulate-bad``.
 
+After the second release run, the same command on a clean clone of
+339198f passed in 1,025 s (bench 1,020 s), with the same final DEF; the
+commit that records it changes this record only.
+
 What stays open
 ---------------
 
