@@ -218,6 +218,8 @@ program without a solve pass sends the candidates that the last solve pass
 left, and before the first one after power-up their values are undefined,
 because no reset clears the candidate store.
 ``coef_ready`` may be held low for any time, and the iteration then waits.
+After ``coef_ready`` has been low, coefficients can follow each other on
+consecutive edges.
 
 Capture timing
 ~~~~~~~~~~~~~~
@@ -497,7 +499,7 @@ register.
      - ``CTRL``
      - RW
      - 0
-     - refused
+     - writes refused
    * - 0x008
      - ``STATUS``
      - RO
@@ -532,22 +534,22 @@ register.
      - ``CAP_START``
      - RW
      - 0
-     - refused
+     - writes refused
    * - 0x024
      - ``BULK_DELAY``
      - RW
      - 0
-     - refused
+     - writes refused
    * - 0x028
      - ``DAMPING``
      - RW
      - 0
-     - refused
+     - writes refused
    * - 0x030, 0x034, 0x038, 0x03C
      - ``FIR_H0`` to ``FIR_H3``
      - RW
      - 0
-     - refused
+     - writes refused
    * - 0x100
      - ``UC_ADDR``
      - RW
@@ -736,12 +738,12 @@ Coefficient access
 
 Coefficient k (k = 16 path + term) of the present set is reached through
 ``COEF_Q(k)`` and ``COEF_I(k)``. A write to ``COEF_Q(k)`` is held in the
-register block, whatever k. A write to ``COEF_I(k)`` stores the written I
-part together with the Q part last written to any ``COEF_Q`` register as
-coefficient k of the present set. A read of either returns that part of the
-present coefficient at once. Reads are answered while an iteration runs and
-always return the present set, never the candidate that the iteration is
-computing. The present set changes in one core cycle when an iteration
+register block, whatever k. A core reset clears it to 0. A write to
+``COEF_I(k)`` stores the written I part together with the Q part last written
+to any ``COEF_Q`` register as coefficient k of the present set. A read of
+either returns that part of the present coefficient at once. Reads are
+answered while an iteration runs and always return the present set, never
+the candidate that the iteration is computing. The present set changes in one core cycle when an iteration
 commits, so you should read a coefficient pair while ``BUSY`` is low to be
 sure that both halves belong to one set.
 

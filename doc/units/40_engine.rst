@@ -154,6 +154,8 @@ one cycle after ``uc_req``, a read three cycles after, with the word on
      - last word (``RESID``, ``GRAM``), or last lag in bits 4:0 (``CORR``)
      - ``CORR``, ``RESID``, ``GRAM``
 
+The first lag, word and entry must not exceed the last.
+
 .. list-table:: Opcodes
    :header-rows: 1
 
@@ -387,14 +389,15 @@ Link wait, send and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``LINKWAIT`` waits until ``link_closed`` and records ``link_error`` of the
-capture. ``SEND`` then does one of two things.
+capture. ``SEND`` then does one of two things. A ``START`` clears the
+recorded status, so a ``SEND`` with no ``LINKWAIT`` before it in the
+iteration sends, and the iteration ends without a link error.
 
 * Link closed clean: the 16 candidates are sent in term order on the
   coefficient port, ``coef_addr`` = {path, term}. ``coef_valid`` rises with
-  ``coef_data`` and both hold until a cycle with ``coef_ready`` high; the
-  next coefficient follows at least three cycles later. When all 16 are
-  taken, the candidates are copied into the present set of the path (20
-  cycles).
+  ``coef_data`` and both hold until a cycle with ``coef_ready`` high. When all
+  16 are taken, the candidates are copied into the present set of the path
+  (20 cycles).
 * Link closed with an error: nothing is sent and the candidates are
   dropped. The present set stays as it was.
 
