@@ -162,7 +162,10 @@ see the reset as margin.
        ``req_seen`` (one more), or the held request would run again. The
        lanes need less: the read pointer returns to zero seven core cycles
        after the fall and must pass their two-stage synchronizers before they
-       see the core running again (10.8 ns).
+       see the core running again (10.8 ns). A write pointer can still be
+       returning (up to 15 lane cycles) when the core leaves the reset. The
+       deskew does not count that lane until it has written slot 0 again,
+       so the length need not cover the return.
      - low for 35.4 ns
      - 45 ns: the 35.4 ns and a ``pclk`` cycle, less the core cycle by which
        the synchronized reset outlasts the input
@@ -430,7 +433,8 @@ workload run.
        becomes the present set
 
 The present coefficients change only when the capture's link status closed
-clean and all 16 coefficients of the candidate set have been sent. After a
+clean and all 16 coefficients of the candidate set have been transferred at
+the pins. After a
 link error the candidate set is discarded, nothing is sent, and the next
 iteration starts from the same present coefficients.
 

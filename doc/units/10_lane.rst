@@ -379,8 +379,10 @@ States
        Goes to ``wait`` when all four are at zero.
 
 A write of slot 0 is seen as ``rd_avail`` rising while the read pointer is
-at zero. A returning write pointer never makes that edge, so a lane that is
-still returning its pointer after a core reset does not arm the deskew. A
+at zero. The first cycle out of a core reset compares nothing, because
+``rd_avail`` leaves the reset low. A returning write pointer never makes that
+edge, so a lane that is still returning its pointer after a core reset does
+not arm the deskew. A
 release pulse outside ``armed`` is ignored, including one in ``run``. A
 release pulse at a fixed phase of every multiblock therefore starts the
 deskew with the first pulse after it has armed.

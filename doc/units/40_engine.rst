@@ -395,9 +395,9 @@ iteration sends, and the iteration ends without a link error.
 
 * Link closed clean: the 16 candidates are sent in term order on the
   coefficient port, ``coef_addr`` = {path, term}. ``coef_valid`` rises with
-  ``coef_data`` and both hold until a cycle with ``coef_ready`` high. When all
-  16 are taken, the candidates are copied into the present set of the path
-  (20 cycles).
+  ``coef_data`` and both hold until a cycle with ``coef_ready`` high. When
+  the last of the 16 has been transferred at the pins, the candidates are
+  copied into the present set of the path (20 cycles).
 * Link closed with an error: nothing is sent and the candidates are
   dropped. The present set stays as it was.
 
@@ -514,13 +514,14 @@ Cycle counts
      - 4,595
      - 4,601
    * - ``SEND``
-     - at least four a coefficient, and the commit (measured with
-       ``coef_ready`` high two cycles in three)
-     - 98
-     - 104
+     - at least four a coefficient, the wait until the last one has left
+       the pins, and the commit (measured with ``coef_ready`` high two
+       cycles in three)
+     - 99
+     - 105
 
 Each instruction adds four cycles of fetch. With a capture of 26 cycles the
-unit test gives 27,111 cycles at ``LANES`` = 6, 24,669 at 7 and 22,713 at 8.
+unit test gives 27,112 cycles at ``LANES`` = 6, 24,670 at 7 and 22,714 at 8.
 In the chip the capture adds its reference window (512 cycles),
 ``CAP_START``, the observation delay and the wait for a release pulse, and
 the link wait adds whatever of the link status is still open. The testbench

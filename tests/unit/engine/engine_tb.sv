@@ -206,6 +206,7 @@ module engine_tb #(parameter int LANES = 6);
     .sop_a0(sop_a0), .sop_a1(sop_a1), .sop_b(sop_b),
     .delay_int(delay_int), .delay_frac(delay_frac),
     .coef_valid(coef_valid), .coef_addr(coef_addr), .coef_data(coef_data), .coef_ready(coef_ready),
+    .coef_sent(1'b1),
     .coef_req(coef_req), .coef_write(coef_write), .coef_index(coef_index), .coef_wdata(coef_wdata),
     .coef_ack(coef_ack), .coef_err(coef_err), .coef_rdata(coef_rdata)
   );
