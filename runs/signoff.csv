@@ -1,19 +1,19 @@
 name,figure,value
-fecht_dpd,bench_iteration_cycles,27858
+fecht_dpd,bench_iteration_cycles,27860
 fecht_dpd,bench_latency_cycles,30
-fecht_dpd,cell_area_um2,19766.9
+fecht_dpd,cell_area_um2,19543.9
 fecht_dpd,core_area_um2,56482.3
 fecht_dpd,die_area_um2,58597.5
 fecht_dpd,excepted_endpoints,1688
 fecht_dpd,exceptions,12
-fecht_dpd,hold_slack_ns,0.016053
+fecht_dpd,hold_slack_ns,0.015384
 fecht_dpd,max_delays_ns,1.6
 fecht_dpd,period_ns,0.678168
-fecht_dpd,power_mw,101.019
-fecht_dpd,setup_slack_ns,0.030652
-fecht_dpd,synth_cells,99828
-fecht_dpd,timed_endpoints,100302
-fecht_dpd,wire_length_um,895352
+fecht_dpd,power_mw,100.457
+fecht_dpd,setup_slack_ns,0.025494
+fecht_dpd,synth_cells,99598
+fecht_dpd,timed_endpoints,100306
+fecht_dpd,wire_length_um,880154
 fecht_dpd_eco1,bench_iteration_cycles,27858
 fecht_dpd_eco1,bench_latency_cycles,30
 fecht_dpd_eco1,cell_area_um2,19779.7
