@@ -40,6 +40,9 @@ commits; main keeps their limits in ``signoff/`` and their run records in
    * - 2.1
      - e8a8844
      - ``runs/15_release_2_1.rst``
+   * - 2.2
+     - see below
+     - ``runs/16_release_2_2.rst``
 
 Release 1.0
 -----------
@@ -522,3 +525,18 @@ What stays open
   minutes in Verilator's gate optimization on this machine (cause not
   traced), and with them CI ran over its 30 minutes; they run in ``make
   test`` and the sign-off runs (``runs/15_release_2_1.rst``).
+
+Release 2.2
+-----------
+
+Release 2.2 mends three faults of release 2.1's RTL and is built again from
+the RTL on release 2.1's outline, macro and pin placement, power grid and
+spare plan (``runs/16_release_2_2.rst``).
+
+Release 2.2's final DEF (``build/flow/final/fecht_dpd.def``) has this
+SHA-256 digest, and the next metal-only change starts from a database whose
+DEF has it (``make eco-start``):
+
+.. code-block:: text
+
+   release 2.2 final DEF sha256 143144c5c11605cfb58917770b864e46364132fdaf975716357c614c6fb778b2

@@ -1,8 +1,8 @@
-# Metal-only ECO support on release 2.1's routed database
+# Metal-only ECO support on release 2.2's routed database
 
 ECO_BUILD = $(BUILD)/eco
 ECO_START_DIGEST = doc/release.rst
-ECO_START_RELEASE = 2.1
+ECO_START_RELEASE = 2.2
 
 .PHONY: eco-source eco-start eco-start-bad eco-masks crc-bad eco-ci
 
