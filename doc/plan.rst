@@ -1442,9 +1442,9 @@ Every new gate has ``scan_en`` on its test enable, so in the ``shift`` mode
 each gated register shifts at every edge. The chains hold release 2.0's
 flops less 35 copies of the read flag, because each wrapper now keeps one
 read flag where release 2.0 kept two or four (15 flops in place of 50). In
-a capture cycle the gates follow their functional enables. No register,
-stage or cycle is added to any path, so the iteration's 27,858 cycles and
-the latency from ``release_pulse`` stay as they are.
+a capture cycle the gates follow their functional enables. The gates add
+no register, stage or cycle to any path, so they change neither the
+iteration's cycles nor the latency from ``release_pulse``.
 
 Layout results
 --------------

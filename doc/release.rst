@@ -7,8 +7,8 @@ repository holds no tags, so check a release out by its commit.
 To rebuild a release, clone the repository, check out the release's commit
 in a clean folder with the locked limits beside it, make ``build`` a link
 to an empty folder if you want, and run ``make release`` there. Each
-commit's own Makefile builds that release: releases 2.1, 2.0 and 1.1 from
-their RTL, release 1.2 by rebuilding release 1.1, checking its DEF digest and
+commit's own Makefile builds that release: releases 2.2, 2.1, 2.0 and 1.1
+from their RTL, release 1.2 by rebuilding release 1.1, checking its DEF digest and
 applying the first ECO, and release 1.3 by doing the same and applying the
 second ECO on release 1.2's database. Release 1.0 predates ``make
 release`` and is rebuilt with ``make signoff``. The ECO stages, patches and
@@ -41,7 +41,7 @@ commits; main keeps their limits in ``signoff/`` and their run records in
      - e8a8844
      - ``runs/15_release_2_1.rst``
    * - 2.2
-     - see below
+     - c671468
      - ``runs/16_release_2_2.rst``
 
 Release 1.0
@@ -529,9 +529,13 @@ What stays open
 Release 2.2
 -----------
 
-Release 2.2 mends three faults of release 2.1's RTL and is built again from
-the RTL on release 2.1's outline, macro and pin placement, power grid and
-spare plan (``runs/16_release_2_2.rst``).
+Release 2.2 is commit c671468. It mends three faults of release 2.1's RTL
+and is built again from the RTL on release 2.1's outline, macro and pin
+placement, power grid and spare plan: an iteration commits and ends only
+after the last coefficient has been transferred at the pins, a ``GRAM`` job
+over one word stores the right entries, and a core reset of the minimum
+length no longer lets the deskew count a lane that is still returning its
+write pointer. RELEASERUN
 
 Release 2.2's final DEF (``build/flow/final/fecht_dpd.def``) has this
 SHA-256 digest, and the next metal-only change starts from a database whose
@@ -540,3 +544,35 @@ DEF has it (``make eco-start``):
 .. code-block:: text
 
    release 2.2 final DEF sha256 143144c5c11605cfb58917770b864e46364132fdaf975716357c614c6fb778b2
+
+What it holds
+~~~~~~~~~~~~~
+
+- Release 2.1's RTL with the three mends: the solve unit's
+  ``S_SEND_DRAIN`` state, which waits for the pin and spare registers to
+  empty (``coef_sent``), the sequencer's hold of a one-word ``GRAM`` job
+  until the drain ahead of it has read its last lane, and the deskew's
+  ``avail_known`` flop, which keeps the first cycle out of a core reset
+  from counting as a slot-0 write.
+- A case for each fault in the testbench runs ``backpressure``, ``lag``
+  and ``reset``, each seen to fail on release 2.1's RTL, and
+  ``tests/cases/gram_one_word`` with its generator.
+- Release 2.1's flow, constraints and sign-off configuration, unchanged.
+
+Figures
+~~~~~~~
+
+The README's target table gives every figure with its source. The main
+ones: 100.5 mW on the workload, setup slack +25.5 ps at SS, hold slack
++15.4 ps at FF, ``core_clk`` skew 39.9 ps and insertion 333.6 ps at SS,
+static drop 1.00% at most, Gray buses at most 222.5 ps and 67.2 ps of
+spread, worst spare reach 23.5 um (12.0 um at the focus registers), 27,860
+core cycles an iteration and 30 core cycles from the lane pins to the
+capture. Timing and power rest on the SRAMs' typical-only views and are
+estimates, and the macros' saving rests on views that charge every clock
+edge.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+OPENITEMS

@@ -187,9 +187,9 @@ run below ran them.
      - 27,858 core cycles
      - 27,860 core cycles
      - sign-off ``bench``
-   * - Static IR drop, worst rail
-     - 1.03%
-     - 1.00%
+   * - Static IR drop, VDD / VSS
+     - 1.01% / 1.03%
+     - 1.00% / 0.94%
      - sign-off ``ir``
    * - SLVT share
      - 5.77%
