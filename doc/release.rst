@@ -535,7 +535,13 @@ placement, power grid and spare plan: an iteration commits and ends only
 after the last coefficient has been transferred at the pins, a ``GRAM`` job
 over one word stores the right entries, and a core reset of the minimum
 length no longer lets the deskew count a lane that is still returning its
-write pointer. RELEASERUN
+write pointer. ``make release`` in a clean checkout of that commit, with
+the locked limits beside it, built the block from the RTL to the GDS and
+gave SIGNOFF PASS for ``fecht_dpd`` under the release bars, with the lock
+judged, the record compared with ``runs/signoff.csv``, the goals met
+(power 100.5 mW, iteration 27,860 cycles) and every project check of
+``make checks`` passed (``runs/16_release_2_2.rst``). Later commits change
+records and documents only.
 
 Release 2.2's final DEF (``build/flow/final/fecht_dpd.def``) has this
 SHA-256 digest, and the next metal-only change starts from a database whose
@@ -575,4 +581,26 @@ edge.
 What stays open
 ~~~~~~~~~~~~~~~
 
-OPENITEMS
+- The macros' saving rests on the kit's SRAM views, which charge every
+  clock edge, enabled or not.
+- Sign-off's ``rtl`` check rests 6 compare points (``u_lane2.crc[0]``,
+  ``crc[2]``, ``crc[11]``, ``crc_kept[0]``, ``crc_kept[2]`` and
+  ``crc_kept[11]``) on 64 random runs of 20,000 cycles, not on a proof.
+- The gated macros' checks run on the RTL in zero-delay simulation; the
+  present set's gate has no probe of its own.
+- The three new testbench cases were seen failing on release 2.1's RTL in
+  the four-state simulator only, and the reset sweep takes one fraction of
+  a core cycle and one lane placement over the whole multiblock.
+- Mutant survivors 1 and 98 of the default draw, with reasons in
+  ``tests/mutants/README.rst``; the seed 97 draw was not repeated.
+- The shift model's ``scan_in[8]`` arcs lie up to 3.4 ps from the ``func``
+  model's, because chain 8's first flop has its D pin tied high; read from
+  the netlist, not traced with the timer (``doc/integration.rst``).
+- DRC rule V1.S.4, which sign-off does not judge, marks lane 0's reset
+  synchronizer flops (four markers in the default and the seed 31 draw);
+  each draw leaves four fifths of the windows out.
+- A fix's chain join needs its two new links timed in shift mode, which no
+  project check does yet (``doc/design_review.rst``, row 51). The models
+  leave out the crossing bounds and do not cover the capture cycle of scan.
+- CI runs no coverage or mutant draw; they run in ``make test`` and the
+  sign-off runs.

@@ -228,3 +228,118 @@ lattice, 42 gap and 34 focus), five more focus clusters than in release 2.1,
 which the step adds until every focus register lies within reach on the
 placement it is given. The tree stage's gate sizing and searches are
 release 2.1's steps on a new placement, so the clock figures moved with it.
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` in the record run proved the final netlist equal to
+the synthesis of the RTL: 24,669 registers' next states, 77 outputs and
+1,764 macro inputs, and 24,653 registers' clocks and edges. Its ``rtl``
+check proved 24,675 of 24,681 registers' next states equal to the RTL and
+rested 6 compare points on 64 random runs of 20,000 cycles with no
+difference: ``u_lane2.crc[0]``, ``crc[2]``, ``crc[11]``, ``crc_kept[0]``,
+``crc_kept[2]`` and ``crc_kept[11]`` (``rtl/points.txt``). Release 2.1's
+eight lay in lanes 0 and 1; the set follows the synthesis of the lane CRC
+cones. ``make equiv`` proved the synthesized netlist of c1e08e6 equal to
+its RTL (exit 0).
+
+DRC
+---
+
+The record run's default draw of 120 windows passed with no judged marker.
+``signoff run signoff/fecht_dpd.toml --only drc --seed 31 -j 3`` with its
+own ``--out`` on the same layout passed as well (1,766 s). Both draws hold
+four V1.S.4 markers, which sign-off does not judge, at x 194.5 to 195.6 um,
+y 263.1 to 263.4 um, inside lane 0's reset synchronizer flops
+(``g_lane[0].u_lane_reset_sync.stage[0]`` and ``stage[1]``,
+``DFFASRHQNx1``), as in release 2.1's draws. Windows that neither draw
+picked were not checked.
+
+Hand-off
+--------
+
+``make handoff handoff-check-bad
+HANDOFF_SPEF_DIR=build/signoff/full/parasitics TOOL_THREADS=4`` in the
+record run's clone, with its parasitics, passed: 568 signal pins and
+``VDD`` and ``VSS`` on M8 and M9, the ``func`` models within 0.43, 0.32
+and 0.23 ps of flat timing at SS, TT and FF and the ``shift`` models within
+0.63, 0.51 and 0.38 ps, each corner's model written in a session of its
+own, and every bad case failed. The spare list holds 1,755 rows, all free.
+A comparison of the Liberty files of both modes found the ``scan_in[8]``
+arcs up to 2.5, 3.4 and 3.2 ps apart at SS, TT and FF (release 2.1: up to
+7.2 ps) and every other table within 0.01 ps. Chain 8 now begins at
+``u_basis.u_fir.g_part[0].g_tap[1].u_tap_mult.saved_rows[0][34]``, whose D
+pin is tied high, so shift mode takes the cell's ``D * SE`` arcs; this was
+read from the netlist and not traced with the timer.
+
+Bench
+-----
+
+In the release run below, with the three new cases: bench 20 of 20 (47 s
+of simulation in the twelve runs, where sign-off notes that over 40 s slows
+gatesim and mutants), gatesim 24 of 24, coverage 99.757% of lines (2,055
+of 2,060) and 98.930% of branches (832 of 841), the same five lines and
+nine branches uncovered as on release 2.1, and mutants 29 of 30 (one of
+them proved equivalent) and 19 of 20 with survivors 1 and 98. Mutant 21 of
+this draw, ``coef_sent`` stuck at 1, survived the record run, whose bench
+lacked the new cases, and is caught in the release run. The survivors'
+reasons were read again against release 2.2's RTL
+(``tests/mutants/README.rst``).
+
+Release run
+-----------
+
+``make release TOOL_THREADS=8 FLOW_THREADS=8`` in a clean clone of c671468,
+with the locked limits beside it and CI's run sharing the machine for its
+first 16 minutes, built the block from the RTL to the GDS in 85 minutes.
+Its final DEF has the digest in ``doc/release.rst`` (143144c5...), equal to
+the record run's. Sign-off gave SIGNOFF PASS for ``fecht_dpd`` under
+``--release``, 29 passed: the lock judged (9 locked files, the limits and
+the remaining locked testbench files), the record compared (17 of 17) and
+the goals met (power 100.46 mW of at most 115, die area 58,597 um2 of at
+most 58,600, iteration 27,860 of at most 28,000 cycles). Every check of
+``make checks`` then passed with the run's parasitics: ``gray-report``,
+``clock-report`` (both modes, SS and FF), ``design-figures``,
+``scan-flush``, ``xprop``, ``reset-reach``, ``loop-slack``,
+``spare-report`` and ``gate-enable-slack``. The regenerated Gray page
+differs from the committed one only in the commit that it names.
+
+Continuous integration
+----------------------
+
+``env -u HOME bash .ci/run`` in a clean clone of c671468, beside the
+release run, passed in 986 s: it built release 2.2 through its routed
+database (final DEF 143144c5..., ``make eco-start`` against the digest and
+``eco-start-bad``), proved the routed netlist equal to the RTL, and ran
+sign-off's lock, design and bench checks (20 of 20, 980 s), the early
+sign-off, the floorplan, reset, Gray and spare checks with their bad cases,
+``crc-bad``, ``apb-order`` and its bad case, ``sram-gates`` with its bad
+cases, ``sram-duty`` with its bad case, and ``mac-accumulate`` with its
+bad case.
+
+What stays open
+---------------
+
+- The macros' saving is measured with the kit's SRAM views, which charge
+  every clock edge; a memory whose view charges only enabled cycles would
+  show much less.
+- Sign-off's ``rtl`` check rests 6 compare points on random runs.
+- The gated macros' checks run on the RTL in zero-delay simulation, and the
+  present set's gate has no probe of its own.
+- The three new cases were seen failing on release 2.1's RTL in the
+  four-state simulator only. The reset sweep covers every core cycle of a
+  multiblock at one fraction of a cycle and one lane placement, and two
+  shorter sweeps; on release 2.1 its failures fell in one core cycle.
+- Mutant survivors 1 and 98, with reasons and no proof; the seed 97 draw of
+  release 2.1 was not repeated on release 2.2's RTL.
+- The shift model's ``scan_in[8]`` arcs differ from the ``func`` model's by
+  up to 3.4 ps; the cause was read from the netlist, not traced with the
+  timer.
+- V1.S.4 in lane 0's synchronizer flops, not judged; the two DRC draws
+  leave windows unchecked.
+- Row 51's chain-join timing, the models' crossing bounds and capture
+  cycle, as in release 2.0.
+- CI runs no coverage or mutant draw, as in release 2.1.
+
+``signoff/pending`` holds no row: nothing that sign-off judges fails. No
+locked limit was found to misstate the requirements.

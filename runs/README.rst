@@ -324,3 +324,32 @@ SRAMs' typical-only views, so they are estimates.
      - 0 (detailed)
      - 0 judged
      - 19,767 cells
+   * - ``16_release_2_2``
+     - c1e08e6
+     - first routed layout of the mended RTL: ``slack``, ``electrical`` and
+       ``clocks`` passed
+     - +25.5
+     - 0
+     - +15.4
+     - 0 (detailed)
+     - not run
+     -
+   * - ``16_release_2_2``
+     - c07f6eb
+     - whole sign-off of release 2.2, recorded, SIGNOFF PASS, 100.5 mW
+     - +25.5
+     - 0
+     - +15.4
+     - 0 (detailed)
+     - 0 judged
+     - 19,544 cells
+   * - ``16_release_2_2`` (release)
+     - c671468
+     - release sign-off of release 2.2 from a clean checkout, SIGNOFF PASS,
+       same final DEF
+     - +25.5
+     - 0
+     - +15.4
+     - 0 (detailed)
+     - 0 judged
+     - 19,544 cells
