@@ -317,6 +317,10 @@ sign-off, the floorplan, reset, Gray and spare checks with their bad cases,
 cases, ``sram-duty`` with its bad case, and ``mac-accumulate`` with its
 bad case.
 
+The same command in a clean clone of 9f0b49f, which records the runs
+above and changes records, documents and the survivors' notes only, passed
+in 912 s with the machine to itself and the same final DEF.
+
 What stays open
 ---------------
 
