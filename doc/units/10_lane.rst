@@ -488,10 +488,10 @@ read side sees below seven words (see Fill check), two core cycles before
 the lane's block-8 write into slot 0 at A\ :sub:`i` + 36 T could meet the
 last load of slot 0 at edge P+4. Every later word keeps the same distance,
 because the lanes write one word and the deskew reads one word every four
-core cycles. A release after the window, or more than 600 ps and one core
-cycle before it, is caught by the first read (no word, wrong lap, a fill of
-seven words or no ``sob``) and ends in a lane fault. One closer before the
-window may also start a clean run.
+core cycles. A release more than two core cycles outside the window is
+caught by the first read (no word, wrong lap, a fill of seven words or no
+``sob``) and ends in a lane fault. One closer to the window may also start a
+clean run.
 
 The width of the window is 21 T less the spread of the A\ :sub:`i`. Lanes
 that are offset by up to d words and have any phase spread by less than
